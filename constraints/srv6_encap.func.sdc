@@ -37,6 +37,13 @@ set_load 10 $header_outputs
 set_load 10 $control_outputs
 set_load 4 $other_outputs
 
+# Container 3's bits 63:0 are zero by the container format, and every slice ties
+# these outputs to 0 (the slice's structure check holds them as constant outputs).
+# Its timing view has no arc to them, so they are constants here too.
+for {set bit 384} {$bit < 448} {incr bit} {
+    set_case_analysis 0 [get_pins "u_slice_*/hdr_data\[$bit\]"]
+}
+
 # Port budgets against the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

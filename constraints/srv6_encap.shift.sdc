@@ -29,6 +29,13 @@ set_load 10 [get_ports {hdr_*}]
 set_load 10 [get_ports -filter "direction == output" {axi_*}]
 set_load 4 [get_ports {req_ready* scan_out*}]
 
+# Container 3's bits 63:0 are zero by the container format, and every slice ties
+# these outputs to 0 (the slice's structure check holds them as constant outputs).
+# Its timing view has no arc to them, so they are constants here too.
+for {set bit 384} {$bit < 448} {incr bit} {
+    set_case_analysis 0 [get_pins "u_slice_*/hdr_data\[$bit\]"]
+}
+
 # Port budgets: half the shift period on every port
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk_shift]

@@ -189,8 +189,10 @@ builds every view from the signed-off databases.
    * - GDS
      - the top with its slices, one for each revision
    * - LEF
-     - the top's abstract, with pins, obstructions on the signal layers up to
-       M7 and the supply pins on M9
+     - the top's abstract, with pins and the supply pins on M9. Every occupied
+       layer is obstructed over the whole block, except within 0.3 um of each
+       signal pin, where the block's own shapes are drawn, so that a router can
+       reach the pin without touching them
    * - Liberty
      - the top's timing model for each sign-off corner (slow and fast), each
        written with that corner alone loaded and from an SDC without a driving

@@ -40,8 +40,8 @@ top_pdn_inputs := $(TOP_COMMON) flow/scripts/top_pdn.tcl
 top_place_inputs := $(TOP_COMMON) flow/scripts/top_place.tcl constraints/$(TOP).func.sdc $(SLICE_LIBS)
 top_cts_inputs := $(TOP_COMMON) flow/scripts/top_cts.tcl flow/scripts/top_hold.tcl constraints/$(TOP).shift.sdc constraints/$(TOP).func.sdc $(SLICE_LIBS) $(SLICE_VIEWS)/encap_slice_slow.insertion
 top_grt_inputs := $(TOP_COMMON) flow/scripts/top_grt.tcl constraints/$(TOP).func.sdc
-top_route_inputs := $(TOP_COMMON) flow/scripts/route.tcl
-top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/eco.tcl constraints/$(TOP).func.sdc
+top_route_inputs := $(TOP_COMMON) flow/scripts/top_route.tcl
+top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco.tcl constraints/$(TOP).func.sdc
 top_final_inputs := $(TOP_COMMON) flow/scripts/fill.tcl
 top_gds_inputs := flow/settings.tcl flow/top_settings.tcl flow/scripts/stream.sh $(SLICE_VIEWS)/encap_slice.gds
 top_final_report_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/final_report.tcl constraints/$(TOP).func.sdc
@@ -55,6 +55,12 @@ top_content_hash = $(shell sha256sum $(1) 2>&1 | sha256sum | cut -c1-64)
 $(TOP_OUT)/%.sha256: FORCE
 	@mkdir -p $(TOP_LOGS)
 	@echo '$(call top_content_hash,$($*_inputs))' | cmp -s - $@ || echo '$(call top_content_hash,$($*_inputs))' > $@
+
+# A stamp whose inputs this file builds is hashed after they are built. Hashed
+# before, the first run would store the old views' hash and the next run would
+# redo every stage from the floorplan.
+$(TOP_OUT)/top_floorplan.sha256 $(TOP_OUT)/top_place.sha256 $(TOP_OUT)/top_cts.sha256 \
+  $(TOP_OUT)/top_gds.sha256: $(SLICE_VIEWS)/encap_slice.lef
 
 # Synthesis, with each slice a black box
 top-synth: $(TOP_NETLIST)
@@ -112,13 +118,13 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_OUT)/top_grt.sha256
 	cat $(TOP_OUT)/reports/grt_summary.txt
 top-route: $(TOP_OUT)/5_2_route.odb
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/top_route.sha256
-	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/route.tcl,5_2_route)
+	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_route.tcl,5_2_route)
 
 # Last timing fixes on the routed database, on its extracted parasitics
 top-eco: $(TOP_OUT)/5_3_eco.odb
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/top_eco.sha256
 	$(call top_run,$(TOP_ENV) EXTRACT_ODB=$(TOP_OUT)/5_2_route.odb EXTRACT_SPEF=$(TOP_OUT)/5_2_route.spef $(TOP_OPENROAD) flow/scripts/extract.tcl,5_3_extract)
-	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/eco.tcl,5_3_eco)
+	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_eco.tcl,5_3_eco)
 
 # Fill, GDS with the slice's own GDS, and the final figures
 top-final: $(TOP_OUT)/final.odb

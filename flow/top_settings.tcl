@@ -103,6 +103,8 @@ set pad_points 5
 # 16 fF, which BUFx6f drives in about 33 ps at SS against 49 ps for BUFx4.
 set repeater_cell BUFx6f_ASAP7_75t_L
 set strip_repeater_band 5.4
+set jog_step 40.0
+set jog_min 5.0
 
 # Column nets: about 820 nets share the 2,600 free M7 tracks over a slice. One track
 # in three is a slot, 33% of them, under the 4 in 9 that global routing leaves open there.
@@ -115,7 +117,8 @@ set column_track_stride 3
 # tree hangs on the binary tree's root through return_buffers trunk buffers down
 # the margin, fewer than a slice pin has below the root, and is delayed at its own
 # root by BUFx4 stages, about delay_step ps each at SS, until it matches the slices'
-# registers.
+# registers. Four return buffers instead of two made the line 18 ps slower at SS,
+# and left the column's launch registers (below) 60 ps ahead of the others, not 99.
 set slice_clock_pin clk
 set trunk_buffer_cell BUFx12_ASAP7_75t_L
 set trunk_segment 100.0
@@ -124,6 +127,20 @@ set return_buffers 2
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 15.0
 set delay_chain_limit 40
+
+# Useful skew on the column: a column net to slice k starts at a top-side register
+# clocked k * link_skew_step ps before the other registers at SS. Its nine segments
+# to slice 7 took about 600 ps on the first routed top, more than a balanced tree
+# leaves it. The registers that feed these ones had 230 to 460 ps of setup slack
+# there, and their paths to the slices are the column's longest, so hold there
+# gains. Each group has its own root and leaves of up to link_cluster_size
+# registers, a new leaf where the registers along the strip part by more than
+# link_cluster_gap um.
+set link_register_pattern {^gen_port\[([0-9]+)\]\.u_link\.(inst_|slice_reset_n)}
+set link_skew_step 30.0
+set link_leaf_cell BUFx8_ASAP7_75t_L
+set link_cluster_size 16
+set link_cluster_gap 10.0
 
 # Timing repair: the repair steps load both corners in one session, and OpenSTA
 # then gives the registers behind the control clock's gate the wrong source latency.
@@ -160,15 +177,20 @@ set router_adjustments {M2-M6 0.25 M7 0.0 M8 1.0}
 # The margins beside the column offer M3 and M5 as well as M7 for vertical runs, and
 # the router took column nets out of the column into them: a segment to slice 7 ran
 # west 25 um on M2, up the margin on M5 and back, 110 to 128 ps where M7 over the
-# slice gives about 60. Above the strip the margins keep only M7 for vertical runs.
+# slice gives about 60. Above the strip the margins keep only M7 for vertical runs,
+# from the die's edge to the slices': the detailed router also ran column nets on M3
+# in the 1.08 um between the die's edge and the core, 130 ps a segment. The regions
+# reach slice_pin_window um into the slices, where the slice's abstract shows its own
+# shapes around its pins (flow/scripts/abstract.tcl) and free tracks lie between them.
 set margin_vertical_layers {M3 M5}
+set slice_pin_window 0.3
 proc set_router_resources {} {
   set_routing_layers -signal $::router_signal_layers -clock $::clock_layers
   foreach {layers adjustment} $::router_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
   }
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  set die [$block getDieArea]
   set units [$block getDbUnitsPerMicron]
   set left 1e12
   set right 0
@@ -182,20 +204,16 @@ proc set_router_resources {} {
     }
   }
   set to_microns [expr {1.0 / $units}]
-  foreach margin [list [list [$core xMin] $left] [list $right [$core xMax]]] {
+  set window [expr {round($::slice_pin_window * $units)}]
+  foreach margin [list [list [$die xMin] [expr {$left + $window}]] [list [expr {$right - $window}] [$die xMax]]] {
     lassign $margin x0 x1
     set region [list [expr {$x0 * $to_microns}] [expr {$bottom * $to_microns}] \
-      [expr {$x1 * $to_microns}] [expr {[$core yMax] * $to_microns}]]
+      [expr {$x1 * $to_microns}] [expr {[$die yMax] * $to_microns}]]
     foreach layer $::margin_vertical_layers {
       set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
   }
 }
-
-# ECO on the routed top: repair_timing stopped on the first column net with
-# RSZ-0074 (no tree from the global routes for a net of the detailed route), so the
-# step passes the routed database on unchanged until the repair runs on this top.
-set eco_timing_repair 0
 
 # Judgement of the placed top
 set place_picture runs/srv6_encap_place.png

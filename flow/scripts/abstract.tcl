@@ -3,7 +3,6 @@
 source flow/scripts/load.tcl
 
 set corner $::env(CORNER)
-set pin_access_margin 0.3
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
 set view_db $::env(VIEW_DB)
 set views_dir $::env(VIEWS)
@@ -90,34 +89,170 @@ if {!$clock_tree_built} {
 # Physical view and netlist, once
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  set shapes_lef $parasitics_dir/${design}_shapes.lef
+  write_abstract_lef -bloat_factor 0 $shapes_lef
 
-  # The obstructions cover the whole block on every occupied layer, pins included,
-  # and the top's detailed router then finds no access to the pins (DRT-0073). They
-  # are drawn pin_access_margin um inside the block's edge, where the block has only
-  # its pins, since its core begins 1.08 um in.
+  # Obstructions: the whole block on every occupied layer, but for a window of
+  # pin_window um around each signal pin, where the routing layers show the block's
+  # own shapes. Pins covered by the whole block gave no access point (DRT-0073), and
+  # a strip left open along the edge let top wires touch the block's wires there
+  # (GDS shorts). A shape that overlaps a pin on its layer is the pin's own wire and
+  # is left out, with the layer's spacing around the pin.
+  set pin_window 0.3
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set window [expr {round($pin_window * $units)}]
+  set windows {}
+  set pins [dict create]
+  set openings [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        dict lappend pins [$layer getName] [list $x0 $y0 $x1 $y1]
+        dict lappend openings [$layer getName] [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+          [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+        lappend windows [list [expr {max($x0 - $window, [$die xMin])}] [expr {max($y0 - $window, [$die yMin])}] \
+          [expr {min($x1 + $window, [$die xMax])}] [expr {min($y1 + $window, [$die yMax])}]]
+      }
+    }
+  }
+
+  proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$bx0 < $ax1 && $bx1 > $ax0 && $by0 < $ay1 && $by1 > $ay0}]
+  }
+
+  # Rectangles of rects less the cutters
+  proc subtract {rects cutters} {
+    foreach cutter $cutters {
+      lassign $cutter bx0 by0 bx1 by1
+      set kept {}
+      foreach rect $rects {
+        if {![overlaps $rect $cutter]} {
+          lappend kept $rect
+          continue
+        }
+        lassign $rect ax0 ay0 ax1 ay1
+        set low [expr {max($ay0, $by0)}]
+        set high [expr {min($ay1, $by1)}]
+        if {$by0 > $ay0} {
+          lappend kept [list $ax0 $ay0 $ax1 $by0]
+        }
+        if {$by1 < $ay1} {
+          lappend kept [list $ax0 $by1 $ax1 $ay1]
+        }
+        if {$bx0 > $ax0} {
+          lappend kept [list $ax0 $low $bx0 $high]
+        }
+        if {$bx1 < $ax1} {
+          lappend kept [list $bx1 $low $ax1 $high]
+        }
+      }
+      set rects $kept
+    }
+    return $rects
+  }
+
+  # The block's own shapes near its edge, by layer, less the pins' own wires
+  set edge_reach [expr {$window + round(0.2 * $units)}]
+  set near_edge [dict create]
+  set file [open $shapes_lef]
+  set in_obstructions 0
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set rect [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+      lassign $rect x0 y0 x1 y1
+      if {$x0 > [$die xMin] + $edge_reach && $x1 < [$die xMax] - $edge_reach \
+          && $y0 > [$die yMin] + $edge_reach && $y1 < [$die yMax] - $edge_reach} {
+        continue
+      }
+      set own 0
+      if {[dict exists $pins $layer]} {
+        foreach pin [dict get $pins $layer] {
+          if {[overlaps $rect $pin]} {
+            set own 1
+            break
+          }
+        }
+      }
+      if {!$own} {
+        dict lappend near_edge $layer $rect
+      }
+    }
+  }
+  close $file
+  file delete $shapes_lef
+
   set file [open $views_dir/$design.lef]
   set lines [split [read $file] \n]
   close $file
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set width [expr {double([[$block getDieArea] dx]) / $units}]
-  set height [expr {double([[$block getDieArea] dy]) / $units}]
+  set blanket [subtract [list $die_rect] $windows]
   set in_obstructions 0
+  set layer ""
+  set drawn [dict create]
   set edited {}
+  set obstruction_count 0
   foreach line $lines {
     if {[string trim $line] eq "OBS"} {
       set in_obstructions 1
     } elseif {$in_obstructions && [string trim $line] eq "END"} {
       set in_obstructions 0
-    } elseif {$in_obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($x0, $pin_access_margin)}] \
-        [expr {max($y0, $pin_access_margin)}] [expr {min($x1, $width - $pin_access_margin)}] \
-        [expr {min($y1, $height - $pin_access_margin)}]]
+    } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstructions && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      if {[dict exists $drawn $layer]} {
+        continue
+      }
+      dict set drawn $layer 1
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {[$tech_layer getType] ne "ROUTING"} {
+        set rects [list $die_rect]
+      } else {
+        set rects $blanket
+        set shapes {}
+        if {[dict exists $near_edge $layer]} {
+          foreach rect [dict get $near_edge $layer] {
+            foreach area $windows {
+              if {[overlaps $rect $area]} {
+                lassign $rect x0 y0 x1 y1
+                lassign $area wx0 wy0 wx1 wy1
+                lappend shapes [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] \
+                  [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+              }
+            }
+          }
+        }
+        if {[dict exists $openings $layer]} {
+          set shapes [subtract $shapes [dict get $openings $layer]]
+        }
+        lappend rects {*}$shapes
+      }
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        lappend edited [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {double($x0) / $units}] \
+          [expr {double($y0) / $units}] [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
+        incr obstruction_count
+      }
+      continue
     }
     lappend edited $line
   }
   set file [open $views_dir/$design.lef w]
   puts -nonewline $file [join $edited \n]
   close $file
+  puts "abstract: [llength $windows] pin windows, $obstruction_count obstruction rectangles"
   write_verilog $parasitics_dir/$design.v
 }

@@ -37,6 +37,20 @@ foreach pin $slice_pins {
   $pin disconnect
 }
 
+# Column launch registers off the tree builder. They get trees of their own, clocked
+# earlier than the other registers by link_skew_step ps for each slice that their
+# net passes (useful skew).
+set link_groups [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $link_register_pattern $name -> port] && $port * $link_skew_step > 0} {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    dict lappend link_groups $port $pin
+  }
+}
+puts "column launch registers: [llength [concat {*}[dict values $link_groups]]] on [dict size $link_groups] trees of their own"
+
 # Register tree of the top logic in the south strip
 # While clk_ctrl is defined at its gate's output, the tree builder finds no clk_core
 # path to the registers behind the gate (CTS-0179) and balances them by delaying the
@@ -144,12 +158,15 @@ proc clock_mean {clock scene} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-proc top_arrivals {scene} {
+proc top_arrivals {scene {skip {}}} {
   sta::worst_slack_cmd max
   set flops [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
   set times {}
   dict for {pin corners} $flops {
-    lappend times [expr {1e12 * [dict get $corners $scene]}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $skip "[$inst getName]/CLK"]} {
+      lappend times [expr {1e12 * [dict get $corners $scene]}]
+    }
   }
   set pins {}
   foreach pin $::slice_pins {
@@ -160,17 +177,85 @@ proc top_arrivals {scene} {
   return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $pins]
 }
 
+# Trees of the column launch registers: a root at the group's centre and a leaf for
+# each run of up to link_cluster_size registers along the strip, fed from the register
+# tree's root net. They hang there before the register tree is matched to the slices,
+# since their roots load that net: hung after it, they made the register tree 24 ps
+# late at SS, and 49 ps late on global routes.
+proc centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc clock_cell {master_name name input_net x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  set net [odb::dbNet_create $::block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set register_root [$block findNet clknet_register_root]
+set link_roots [dict create]
+dict for {port pins} $link_groups {
+  lassign [centre $pins] x y
+  set root_net [clock_cell $trunk_buffer_cell clkbuf_link_$port $register_root $x $y]
+  dict set link_roots $port [[$root_net getFirstOutput] getInst]
+  set placed {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend placed [list $pin $pin_x]
+  }
+  set clusters {}
+  set cluster {}
+  set last_x ""
+  foreach entry [lsort -integer -index 1 $placed] {
+    lassign $entry pin pin_x
+    if {[llength $cluster] >= $link_cluster_size || ($last_x ne "" && $pin_x - $last_x > [dbu $link_cluster_gap])} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $pin
+    set last_x $pin_x
+  }
+  lappend clusters $cluster
+  set leaf 0
+  foreach cluster $clusters {
+    lassign [centre $cluster] x y
+    set net [clock_cell $link_leaf_cell clkbuf_link_${port}_$leaf $root_net $x $y]
+    foreach pin $cluster {
+      $pin connect $net
+    }
+    incr leaf
+  }
+  puts "column launch registers of port $port: [llength $pins] on $leaf leaves"
+}
+detailed_placement
+
 # Top registers after the slices' own registers
 # The slice's views give its registers' mean arrival behind its clock pin at each
 # corner. The top's register tree is delayed by a chain of buffers at its root until
-# its mean at SS matches the slices' registers.
+# its mean at SS, the column launch registers aside, matches the slices' registers.
+set link_pins [dict create]
+dict for {port pins} $link_groups {
+  foreach pin $pins {
+    dict set link_pins "[[$pin getInst] getName]/CLK" 1
+  }
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 set slice_insertion [string trim [read_file $slice_views/${slice_master}_slow.insertion]]
 set chain 0
 while {1} {
   estimate_parasitics -placement
-  lassign [top_arrivals slow] top_mean pins
+  lassign [top_arrivals slow $link_pins] top_mean pins
   set slice_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $slice_insertion}]
   set lag [expr {$slice_mean - $top_mean}]
   puts [format "register tree after %d delay buffers: top registers %.1f ps, slice registers %.1f ps at SS" \
@@ -199,18 +284,100 @@ set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}
 puts [format "slice clock pins at SS: %.1f to %.1f ps, spread %.1f ps" \
   [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $spread]
 
-# Port registers near the mean arrival. The port budgets count from the mean, so a
-# register on a port path more than port_skew_target from it at SS moves to the
-# leaf within port_skew_reach whose sinks lie nearest the mean, as in the slice.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set latencies [dict create]
-set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-dict for {pin corners} [dict get $all_latencies clk_core] {
-  dict set latencies [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+# Clock arrivals at the registers' clock pins, by the database's names. The timer's
+# names of bus registers differ from the database's in their escapes.
+proc register_latencies {scene} {
+  sta::worst_slack_cmd max
+  set latencies [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set latencies "[$inst getName]/[get_property $pin lib_pin_name]" [expr {1e12 * [dict get $corners $scene]}]
+  }
+  return $latencies
 }
-set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+
+proc group_means {scene} {
+  set latencies [register_latencies $scene]
+  set means [dict create]
+  dict for {port pins} $::link_groups {
+    set times {}
+    foreach pin $pins {
+      lappend times [dict get $latencies "[[$pin getInst] getName]/CLK"]
+    }
+    dict set means $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+set top_target $top_mean
+set link_stages [dict create]
+foreach port [dict keys $link_groups] {
+  dict set link_stages $port 0
+}
+while {[dict size $link_groups] > 0} {
+  estimate_parasitics -placement
+  set means [group_means slow]
+  set added 0
+  dict for {port mean} $means {
+    set target [expr {$top_target - $port * $link_skew_step}]
+    set lag [expr {$target - $mean}]
+    set stages [expr {$lag < $delay_step / 2 ? 0 : max(1, int($lag / $delay_step / 2))}]
+    if {[dict get $link_stages $port] + $stages > $delay_chain_limit} {
+      set stages [expr {$delay_chain_limit - [dict get $link_stages $port]}]
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set root [dict get $link_roots $port]
+      set root_pin [get_pins [get_name [get_cells [$root getName]]]/A]
+      lassign [$root getLocation] x y
+      set count [dict get $link_stages $port]
+      insert_buffer -buffer_cell $delay_buffer -load_pins [list $root_pin] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_link_${port}_delay_$count -net_name clknet_link_${port}_delay_$count
+      [[$root findITerm A] getNet] setSigType CLOCK
+      dict set link_stages $port [incr count]
+      dict set link_roots $port [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+}
+set means [group_means slow]
+dict for {port mean} $means {
+  puts [format "column launch registers of port %d: %.1f ps at SS, %.1f ps ahead of the register tree, %d delay buffers" \
+    $port $mean [expr {$top_target - $mean}] [dict get $link_stages $port]]
+}
+
+# Port registers near the mean arrival. The port budgets count from the mean of
+# their clock, so a register on a port path more than port_skew_target from it at SS
+# moves to the leaf within port_skew_reach whose sinks lie nearest that mean, as in
+# the slice. The generated clock is not yet defined here, so a register and its new
+# leaf must lie behind the same clock gate, and the mean is taken behind that gate.
+# A first version let control registers move onto core leaves past the gate.
+proc gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+estimate_parasitics -placement
+set latencies [register_latencies slow]
+set link_pins [dict create]
+dict for {port pins} $link_groups {
+  foreach pin $pins {
+    dict set link_pins "[[$pin getInst] getName]/CLK" 1
+  }
+}
 set leaves [dict create]
+set gate_times [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -223,13 +390,24 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $times] > 0} {
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    dict set leaves $net [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y]
+    set gate [gate_of $net]
+    dict lappend gate_times $gate {*}$times
+    if {![string match clknet_link* [$net getName]]} {
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      dict set leaves $net [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y $gate]
+    }
   }
 }
+set gate_means [dict create]
+dict for {gate times} $gate_times {
+  dict set gate_means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 set port_flops [dict create]
+# Scan ports count only in mode shift, whose 10 ns period leaves 500 ps of skew.
+# The column launch registers stay on their own trees, though a scan chain may
+# begin or end at one of them.
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  if {[get_name $port] in $static_test_ports} {
+  if {[get_name $port] in $static_test_ports || [string match scan_* [get_name $port]]} {
     continue
   }
   if {[get_property $port direction] eq "input"} {
@@ -239,7 +417,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
   foreach pin $pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] \
+        && ![dict exists $link_pins "[$inst getName]/CLK"]} {
       dict set port_flops [$inst getName] $inst
     }
   }
@@ -250,6 +429,8 @@ dict for {name inst} $port_flops {
   if {![dict exists $latencies $name/CLK]} {
     continue
   }
+  set gate [gate_of [$clock_pin getNet]]
+  set mean [dict get $gate_means $gate]
   set offset [expr {abs([dict get $latencies $name/CLK] - $mean)}]
   if {$offset <= $port_skew_target} {
     continue
@@ -258,9 +439,9 @@ dict for {name inst} $port_flops {
   set best ""
   set best_offset $offset
   dict for {net leaf} $leaves {
-    lassign $leaf arrival leaf_x leaf_y
+    lassign $leaf arrival leaf_x leaf_y leaf_gate
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance <= [dbu $port_skew_reach] && abs($arrival - $mean) < $best_offset} {
+    if {$leaf_gate eq $gate && $distance <= [dbu $port_skew_reach] && abs($arrival - $mean) < $best_offset} {
       set best $net
       set best_offset [expr {abs($arrival - $mean)}]
     }
@@ -269,10 +450,10 @@ dict for {name inst} $port_flops {
     $clock_pin disconnect
     $clock_pin connect $best
     incr moved
-    puts [format "clock tree: %s moved from %.1f to about %.1f ps off the mean at SS" $name $offset $best_offset]
+    puts [format "clock tree: %s moved from %.1f to about %.1f ps off the mean behind %s at SS" $name $offset $best_offset $gate]
   }
 }
-puts "clock tree: [dict size $port_flops] port registers on clk_core, $moved moved to another leaf"
+puts "clock tree: [dict size $port_flops] port registers, $moved moved to another leaf"
 detailed_placement
 
 # Port budgets follow the tree's mean arrival from here on

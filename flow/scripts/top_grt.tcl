@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Global routing on M2 to M7, with M8 given to the router without capacity and the
 # margins held to M7 for vertical runs (see the settings)
 set_router_resources
-global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # Register tree against the slices on global-route parasitics, for the record
 proc mean_arrival {pins scene} {
@@ -108,6 +108,7 @@ close $summary_file
 puts [join $summary \n]
 
 if {$overflow > 0 || $m8_nets > 0} {
+  write_db $out_dir/5_1_grt_failed.odb
   fail "global route: overflow $overflow, $m8_nets nets with a guide on M8"
 }
 

@@ -1,10 +1,17 @@
-# Hold repair at FF with that corner alone loaded, in one mode. With both corners
-# loaded the control clock's registers get the wrong source latency (see the settings).
+# Hold repair in one mode. In mode func FF is loaded alone, since with both corners
+# the control clock's registers get the wrong source latency (see the settings). Mode
+# shift has no generated clock and is repaired at both corners: at SS the control
+# registers, on their gate's branch, are clocked 76 ps after the port budgets' mean,
+# and a scan input to them missed hold by 45 ps on the first routed top.
 
 source flow/scripts/load.tcl
 
 set mode $::env(HOLD_MODE)
-set corners {fast FF}
+if {$mode eq "shift"} {
+  set corners {slow SS fast FF}
+} else {
+  set corners {fast FF}
+}
 read_timing_views
 read_db $::env(HOLD_IN)
 set ::clock_tree_built 1

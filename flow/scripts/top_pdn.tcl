@@ -59,7 +59,8 @@ set core_width [expr {$core_right - $core_left}]
 set m9_straps [expr {int(floor(($core_width - $m9_width) / ($m9_pitch / 2))) + 1}]
 set m9_offset [expr {($core_width - ($m9_straps - 1) * $m9_pitch / 2 - $m9_width) / 2}]
 
-# Core grid: rails on M1 and M2, joined to the M7 straps by stacked vias
+# Core grid: rails on M1 and M2, joined to the M7 straps by stacked vias.
+# pdngen's V6 arrays in these stacks broke the V6 spacing rule, hence the cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -70,12 +71,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Slices: their M6 supply pins meet the M7 straps.
-# pdngen's own via arrays there break the V6 spacing rule, hence the cut pitch.
+# Slices: their M6 supply pins meet the M7 straps, with the same cut pitch
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 

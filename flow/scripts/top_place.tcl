@@ -191,6 +191,31 @@ proc place_repeater {name channel slot x} {
   return $inst
 }
 
+# A net's slot can lie far from its pin, for the near slices most of all, and the jog
+# then runs along the pin's channel. The first attempt drove jogs of up to 130 um from
+# one repeater, 700 ps of slew at SS, and a second, with the M7 segment running on
+# into the jog, still 388 ps. A jog longer than jog_min um now starts at a repeater
+# on the slot, in the channel, and has a repeater every jog_step um or less.
+proc jog_points {from to} {
+  set count [expr {int(ceil(abs(double($to - $from)) / [dbu $::jog_step])) - 1}]
+  set points {}
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend points [expr {$from + ($to - $from) * $i / ($count + 1)}]
+  }
+  return $points
+}
+proc is_jog {from to} {
+  return [expr {abs($to - $from) > [dbu $::jog_min]}]
+}
+proc chain_repeater {name channel slot x input} {
+  set repeater [place_repeater $name $channel $slot $x]
+  set output [odb::dbNet_create $::block ${name}_output]
+  lappend ::column_links $output
+  [$repeater findITerm A] connect $input
+  [$repeater findITerm Y] connect $output
+  return $output
+}
+
 set column_links {}
 foreach entry $ordered x $column_x slot $column_slot {
   set net [lindex $entry 0]
@@ -205,6 +230,14 @@ foreach entry $ordered x $column_x slot $column_slot {
       set at $x
       if {$j == $last} {
         set at [lindex $loads 0 3]
+        set jog 0
+        set points {}
+        if {[is_jog $x $at]} {
+          set points [concat $x [jog_points $x $at]]
+        }
+        foreach point $points {
+          set previous [chain_repeater column_${label}_jog_[incr jog] $j $slot $point $previous]
+        }
       }
       set name column_${label}_[expr {$j + 1}]
       set repeater [place_repeater $name $j $slot $at]
@@ -242,6 +275,16 @@ foreach entry $ordered x $column_x slot $column_slot {
       [$repeater findITerm A] connect $previous
       [$repeater findITerm Y] connect $output
       set previous $output
+      if {$j == $first} {
+        set jog 0
+        set points {}
+        if {[is_jog $pin_x $x]} {
+          set points [concat [jog_points $pin_x $x] $x]
+        }
+        foreach point $points {
+          set previous [chain_repeater column_${label}_jog_[incr jog] $j $slot $point $previous]
+        }
+      }
     }
     lappend strip_repeaters [list $repeater $net OUTPUT]
   } else {
