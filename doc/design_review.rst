@@ -17,9 +17,9 @@ view), the expander within the period, and single-cycle timing between the two
 clocks.
 
 The bench runs named below passed on the RTL in the sign-off command's bench
-check at both levels (``signoff run --only bench``). Gate-level runs, timing on
-a routed layout and the drop analysis have not run yet, and are marked
-planned.
+check at both levels (``signoff run --only bench``). Each row names the
+gate-level, timing and drop runs made so far, and marks as planned what has not
+run.
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +70,14 @@ planned.
        and sign-off timing slack at both levels. On the placed top the flat
        timing script gives -6.9 ps worst setup and lists these paths
        (``runs/srv6_encap_place.rst``). On global routes with the clock tree
-       the top's own timing misses by up to 170.4 ps on the ``inst_`` nets to
-       slices 6 and 7, whose nine repeater segments take 570 to 690 ps
-       (``runs/srv6_encap_route.rst``, listed in ``signoff/pending``). Routed
-       flat timing: planned.
+       the first top missed by up to 170.4 ps on the ``inst_`` nets to slices 6
+       and 7 (``runs/srv6_encap_route.rst``), and its routed flat timing by
+       346.7 ps, because 393 column nets ran on M3 and M5 beside the column.
+       With those runs held to M7, repeaters on long jogs and the launch
+       registers of the far slices clocked up to 99 ps early, the rebuilt top
+       has +36.1 ps of setup at SS on global routes
+       (``runs/srv6_encap_closure.rst``). Sign-off of the rebuilt routed top:
+       listed in ``signoff/pending`` until it passes.
    * - DR-4
      - A tie cell driving ``probe_len`` leaves the slice's Liberty without an
        arc on it, so the top never times its 900 um net. The late change would
@@ -148,7 +152,8 @@ planned.
        straps every 5.4 um it read 1.57% against the slice's 1%. With M6
        straps of 0.416 um and M5 straps both every 2.7 um it reads 0.46% on
        VDD and on VSS, in a whole run that passes
-       (``runs/encap_slice_grid.rst``). The top's ir: planned.
+       (``runs/encap_slice_grid.rst``). The first routed top read 1.85% on VSS
+       and 1.21% on VDD against its 2% (``runs/srv6_encap_route.rst``).
    * - SR-1
      - The relation between ``ctrl_phase`` and the control edges was loose. A
        bench that clocks AXI from a free clock of its own, or from the wrong

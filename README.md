@@ -23,25 +23,26 @@ the expander and beat registers in the east region.
 The slice partition is signed off: it goes from RTL to GDS and views with
 `make all`, and its whole sign-off run gives SIGNOFF PASS, recorded in
 `runs/signoff.csv`. The top, eight slices of eleven SRAMs in one column, goes to
-GDS and its views with `make -f flow/top.mk top`, and its first whole sign-off
-run has been made. The top is not signed off: the column nets to slices 6 and 7
-miss setup by 345.5 ps, the first column repeaters of four ports slew past the
-limit, and the GDS shows shorts and spacing faults where top wires meet the
-slices' edges (`runs/srv6_encap_route.rst`). Its netlist checks (equivalence,
-RTL, structure, gate-level runs) and its static drop (1.85%, limit 2%) pass. The RTL is frozen at revision 9dfa125. Every open
-check stands in `signoff/pending` with its reason.
+GDS and its views with `make -f flow/top.mk top`. It is not signed off. Its first
+routed build missed setup by 345.5 ps, broke slew limits and showed shorts where
+top wires met the slices' edges (`runs/srv6_encap_route.rst`). The rebuilt top,
+with a new slice abstract, repeaters on long column jogs and useful skew on the
+column's launch registers, has +36.1 ps of setup at SS, +3.8 ps of hold at FF and
+no slew fault on global routes (`runs/srv6_encap_closure.rst`), and its detailed
+route and sign-off follow. The RTL is frozen at revision 9dfa125. Every open check
+stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | sign-off: setup -345.5 ps (SS) on the column nets to slice 7, hold -5.7 ps (FF), shift hold -45.1 ps (misses, listed); flat across the hierarchy -346.7 ps | `runs/srv6_encap_route.rst` |
-| Top clock | one insertion delay for all port registers | routed: 583.9 ps mean insertion at SS (463.3 TT, 391.8 FF), 42.5 ps skew, clock-pin slew 25.5 ps at SS; top and slice registers within 9.2 ps at SS on global routes | `runs/srv6_encap_route.rst` |
+| Core clock, top | as above, slices by their routed views | rebuilt top on global routes: setup +36.1 ps (SS), hold +3.8 ps (FF); first routed top in sign-off: setup -345.5 ps, hold -5.7 ps, shift hold -45.1 ps (misses, listed) | `runs/srv6_encap_closure.rst`, `runs/srv6_encap_route.rst` |
+| Top clock | one insertion delay for all port registers | first routed top: 583.9 ps mean insertion at SS (463.3 TT, 391.8 FF), 42.5 ps skew, clock-pin slew 25.5 ps at SS; top and slice registers within 9.2 ps at SS on global routes | `runs/srv6_encap_route.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
 | Slice cells | about 24,000 (estimate), at most 48,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 25,780 routed with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_route.rst` |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 25,780 in the first routed top with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_route.rst` |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.9% | `runs/encap_slice_grid.rst` |
 | Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | `runs/encap_slice_route.rst` |
