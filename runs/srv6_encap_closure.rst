@@ -81,6 +81,31 @@ Before and after, global routes
      - 370.6 against 373.5 ps
      - 422.8 against 383.7 ps
 
+Detailed route
+--------------
+
+The rebuilt top's detailed route (``flow/scripts/top_route.tcl``, 30 iterations)
+ended with 14 router violations, 9 shorts and 5 spacing faults, all but one on M6
+where column nets meet the slices' obstructions just inside the pin windows at
+their west edge::
+
+    srcs: inst:u_slice_1 net:column_gen_port_7_u_link_inst_data_13_1_output
+    bbox = (4.7040, 187.4560) - (4.8430, 187.4880) on Layer M6
+
+On the route's extracted parasitics the ECO step read::
+
+    routed: worst setup -31.7 ps, worst hold 4.1 ps at FF, 3 slew and load violations, 14 router violations
+    eco: 12 cells upsized for setup
+    eco: 3 drivers upsized for slew and load
+    eco: 2 hold buffers
+
+The worst setup path runs from slice 5's ``stat_miss`` to
+``gen_port[5].u_counters.miss``, a register beside its strip repeater that the
+register tree clocks at 514.7 ps, some 80 ps before the tree's mean. The three
+slew faults are the first jog repeaters of three port 0 nets (352 ps against
+320). The ECO step's detailed route had 60 violations after its first iteration
+and was still running when this record was written.
+
 Trials that failed
 ------------------
 

@@ -28,8 +28,10 @@ routed build missed setup by 345.5 ps, broke slew limits and showed shorts where
 top wires met the slices' edges (`runs/srv6_encap_route.rst`). The rebuilt top,
 with a new slice abstract, repeaters on long column jogs and useful skew on the
 column's launch registers, has +36.1 ps of setup at SS, +3.8 ps of hold at FF and
-no slew fault on global routes (`runs/srv6_encap_closure.rst`), and its detailed
-route and sign-off follow. The RTL is frozen at revision 9dfa125. Every open check
+no slew fault on global routes (`runs/srv6_encap_closure.rst`). Its detailed
+route left 14 router violations where column nets meet the slices' west pin
+windows, and on extracted parasitics it misses setup by 31.7 ps on one slice
+output path before the ECO step. Its whole sign-off run has not been made. The RTL is frozen at revision 9dfa125. Every open check
 stands in `signoff/pending` with its reason.
 
 ## Targets and results
@@ -37,7 +39,7 @@ stands in `signoff/pending` with its reason.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | rebuilt top on global routes: setup +36.1 ps (SS), hold +3.8 ps (FF); first routed top in sign-off: setup -345.5 ps, hold -5.7 ps, shift hold -45.1 ps (misses, listed) | `runs/srv6_encap_closure.rst`, `runs/srv6_encap_route.rst` |
+| Core clock, top | as above, slices by their routed views | rebuilt top on global routes: setup +36.1 ps (SS), hold +3.8 ps (FF); routed and extracted before the ECO step: setup -31.7 ps, hold +4.1 ps; first routed top in sign-off: setup -345.5 ps, hold -5.7 ps, shift hold -45.1 ps (misses, listed) | `runs/srv6_encap_closure.rst`, `runs/srv6_encap_route.rst` |
 | Top clock | one insertion delay for all port registers | first routed top: 583.9 ps mean insertion at SS (463.3 TT, 391.8 FF), 42.5 ps skew, clock-pin slew 25.5 ps at SS; top and slice registers within 9.2 ps at SS on global routes | `runs/srv6_encap_route.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
