@@ -103,8 +103,9 @@ The worst setup path runs from slice 5's ``stat_miss`` to
 ``gen_port[5].u_counters.miss``, a register beside its strip repeater that the
 register tree clocks at 514.7 ps, some 80 ps before the tree's mean. The three
 slew faults are the first jog repeaters of three port 0 nets (352 ps against
-320). The ECO step's detailed route had 60 violations after its first iteration
-and was still running when this record was written.
+320). The ECO step's detailed route, which visits the whole top in its first
+iteration, had 60 violations after it and 37 after its third, more than the
+route step left; it was still running when this record was written.
 
 Trials that failed
 ------------------
@@ -119,3 +120,15 @@ Trials that failed
   global-route estimates, also after a fresh global route, and a crash with
   placement estimates beside the extracted parasitics). It now makes its fixes by
   hand (``flow/scripts/top_eco.tcl``).
+
+Open
+----
+
+- The router violations at the slices' west pin windows. The failing nets leave
+  their slot, climb M7 in the west margin at x = 4.18 um and step back onto M7
+  over the slice through an M6 jog inside the window, where the slice's own
+  shapes are. Region adjustments on M2, M4 and M6 over the windows at the side
+  edges, and M7 in the margins kept from column nets, are the next change.
+- The strip register clocked 80 ps early that ends the worst setup path, and the
+  port skew at FF (top registers 39 ps after the slices' on global routes).
+- The whole sign-off run of the rebuilt top.
