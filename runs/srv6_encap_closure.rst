@@ -104,8 +104,17 @@ The worst setup path runs from slice 5's ``stat_miss`` to
 register tree clocks at 514.7 ps, some 80 ps before the tree's mean. The three
 slew faults are the first jog repeaters of three port 0 nets (352 ps against
 320). The ECO step's detailed route, which visits the whole top in its first
-iteration, had 60 violations after it and 37 after its third, more than the
-route step left; it was still running when this record was written.
+iteration, had 60 violations after it and 37 after its tenth, more than the
+route step left, and then stopped in its post-processing::
+
+    Error: clk 1 pin not visited #guides = 14
+    Error: checkConnectivity break, net clk
+    [ERROR DRT-0206] checkConnectivity error.
+
+The clock port's net was not among the nets that the ECO touched, so the
+incremental global route's guides and the detailed router's view of the routed
+wires disagree there. The rebuilt top therefore has no ECO database, GDS or
+sign-off run yet.
 
 Trials that failed
 ------------------
@@ -131,4 +140,5 @@ Open
   edges, and M7 in the margins kept from column nets, are the next change.
 - The strip register clocked 80 ps early that ends the worst setup path, and the
   port skew at FF (top registers 39 ps after the slices' on global routes).
-- The whole sign-off run of the rebuilt top.
+- The ECO step's route (DRT-0206 on ``clk``), and then the rebuilt top's GDS,
+  views and whole sign-off run.

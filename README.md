@@ -31,7 +31,9 @@ column's launch registers, has +36.1 ps of setup at SS, +3.8 ps of hold at FF an
 no slew fault on global routes (`runs/srv6_encap_closure.rst`). Its detailed
 route left 14 router violations where column nets meet the slices' west pin
 windows, and on extracted parasitics it misses setup by 31.7 ps on one slice
-output path before the ECO step. Its whole sign-off run has not been made. The RTL is frozen at revision 9dfa125. Every open check
+output path before the ECO step, whose detailed route then stopped with a
+connectivity error on the clock port's net. Its GDS and whole sign-off run wait
+for that step. The RTL is frozen at revision 9dfa125. Every open check
 stands in `signoff/pending` with its reason.
 
 ## Targets and results
