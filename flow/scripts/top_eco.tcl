@@ -4,9 +4,10 @@
 # even after a fresh global route, and with placement estimates beside the
 # extracted parasitics it crashes. A fresh global route would also give every net
 # new guides, and the detailed router would then route the whole top again. The
-# fixes are made by hand: delay buffers in front of hold endpoints, and larger cells
-# of the same function on setup paths and on drivers over their slew limit. New and
-# resized cells are legalized with the rest held, and their nets routed again.
+# fixes are made by hand: delay stages at the clock pins of capture registers
+# clocked early, larger cells chosen by trial on setup paths and on drivers over
+# their slew limit, and delay buffers in front of hold endpoints. New and resized
+# cells are legalized with the rest held, and their nets routed again.
 
 source flow/scripts/load.tcl
 
@@ -40,6 +41,21 @@ proc electrical_count {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# A net gets a new global route and new wires. Connecting one of its pins again
+# marks it changed for the incremental global route. Column nets are held from
+# repair as dont_touch, which is lifted for that step.
+proc route_again {net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch $held
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 report_stage_timing eco_before
 set route_violations [llength [regexp -all -inline -line {^\s*violation type:} [read_file $report_dir/route_drc.rpt]]]
 set setup [worst max slow]
@@ -52,11 +68,6 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0
   write_db $out_dir/5_3_eco.odb
   exit
 }
-
-# The global router follows the edits, so that only the nets that they touch get
-# new guides and the detailed router keeps every other wire
-set_router_resources
-global_route -start_incremental
 
 # Cells before the fixes, to find the nets that they touch
 set before [dict create]
@@ -82,6 +93,19 @@ proc larger_cell {master} {
   return [lindex $::size_steps [expr {$at + 1}]]$corner
 }
 
+# Every larger cell of the same function, smallest first
+proc larger_cells {master} {
+  set cells {}
+  set next [larger_cell $master]
+  while {$next ne ""} {
+    if {[get_lib_cells -quiet */$next] ne ""} {
+      lappend cells $next
+    }
+    set next [larger_cell $next]
+  }
+  return $cells
+}
+
 # Upsize one cell, given as the timer's instance
 proc upsize {inst} {
   set db_inst [sta::sta_to_db_inst $inst]
@@ -100,55 +124,201 @@ proc upsize {inst} {
   return 1
 }
 
-# Setup: upsize the latest cell that can grow on each failing path at SS
-set eco_setup_rounds 4
-set resized 0
-for {set round 0} {$round < $eco_setup_rounds} {incr round} {
-  set failing [failing_endpoints max slow $eco_setup_margin]
-  if {[llength $failing] == 0} {
-    break
+proc endpoint_slack {delay scene pin} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $pin] 0]
+  if {$path eq ""} {
+    return 1e9
   }
-  foreach entry $failing {
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -to [lindex $entry 0]] 0]
-    set stages {}
+  return [get_property $path slack]
+}
+
+proc launch_slack {delay scene inst} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -from $inst] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc clock_pin_of {inst} {
+  foreach inst_pin [get_pins -of_objects $inst] {
+    if {[get_property $inst_pin lib_pin_name] eq "CLK"} {
+      return $inst_pin
+    }
+  }
+  return ""
+}
+
+# Setup, capture clock: a register whose capture clock comes early gets delay
+# stages in front of its clock pin, while its hold at FF and the setup of the
+# paths that it launches keep their margins. The strip's counters of slice events
+# hang on register-tree leaves up to 90 ps before the tree's mean, and the events
+# cross the whole column to reach them.
+set eco_clock_step 20.0
+set eco_clock_limit 4
+set clock_cell [lindex [get_lib_cells */$delay_buffer] 0]
+set clock_delays 0
+foreach entry [failing_endpoints max slow $eco_setup_margin] {
+  set pin [lindex $entry 0]
+  set inst [$pin instance]
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[[$db_inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [clock_pin_of $inst]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set db_clock_pin [sta::sta_to_db_pin $clock_pin]
+  lassign [$db_clock_pin getAvgXY] found x y
+  for {set i 0} {$i < $eco_clock_limit} {incr i} {
+    if {[endpoint_slack max slow $pin] >= $eco_setup_margin} {
+      break
+    }
+    if {[endpoint_slack min fast $inst] < $eco_hold_margin + $eco_clock_step
+        || [launch_slack max slow $inst] < $eco_setup_margin + $eco_clock_step} {
+      break
+    }
+    insert_buffer -buffer_cell [get_name $clock_cell] -load_pins [list $clock_pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_clock_$clock_delays -net_name eco_clock_net_$clock_delays
+    incr clock_delays
+  }
+}
+puts "eco: $clock_delays clock delay stages"
+
+# Buffers of a column launch register's own clock tree, from the register up
+proc launch_clock_cells {path} {
+  set cells {}
+  set pin [clock_pin_of [[get_property $path startpoint] instance]]
+  while {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || ![string match clkbuf_link_* [get_full_name [$driver instance]]]} {
+      break
+    }
+    lappend cells [$driver instance]
+    set pin [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+  }
+  return $cells
+}
+
+# Setup, data path: each cell on a failing path, and each buffer of its launch
+# register's own tree, is tried in every larger size of its function. The change that gains most on
+# that endpoint without making the worst setup or the worst hold worse is kept.
+# Upsizing the last cell of a path blind made the column's segments slower, since
+# a larger repeater loads the long wire before it, and BUFx8 is slower than BUFx6f
+# on these segments.
+set eco_size_changes 6
+set resized 0
+foreach entry [failing_endpoints max slow $eco_setup_margin] {
+  set pin [lindex $entry 0]
+  for {set change 0} {$change < $eco_size_changes} {incr change} {
+    set slack [endpoint_slack max slow $pin]
+    if {$slack >= $eco_setup_margin} {
+      break
+    }
+    set worst_before [worst max slow]
+    set hold_before [expr {min([worst min fast], $eco_hold_margin)}]
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+    set candidates [launch_clock_cells $path]
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
-        lappend stages [$pin instance]
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] eq "output" && [$point_pin instance] ne "NULL"} {
+        lappend candidates [$point_pin instance]
       }
     }
-    foreach inst [lreverse $stages] {
-      if {[upsize $inst]} {
-        incr resized
-        break
+    set best ""
+    set best_slack [expr {$slack + 0.5}]
+    foreach inst $candidates {
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      foreach larger [larger_cells $master] {
+        replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+        set trial [endpoint_slack max slow $pin]
+        set trial_worst [worst max slow]
+        set trial_hold [worst min fast]
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        if {$trial > $best_slack && $trial_worst >= $worst_before - 0.1 && $trial_hold >= $hold_before - 0.1} {
+          set best [list $inst $larger]
+          set best_slack $trial
+        }
       }
     }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst larger
+    replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+    puts [format "eco: %s to %s, %.1f ps at %s" [get_full_name $inst] $larger $best_slack [get_full_name $pin]]
+    incr resized
   }
 }
 puts "eco: $resized cells upsized for setup"
+puts [format "eco: worst setup %.1f ps at SS, worst hold %.1f ps at FF after the setup fixes" \
+  [worst max slow] [worst min fast]]
 
-# Slew and load: upsize the driver of every violating pin's net
+# Slew and load: the driver of each violating pin takes the smallest larger size
+# that brings the pin within its limit, less the repair steps' slew margin, and
+# keeps the worst setup
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.rpt
 set slew_fixed 0
+set slew_nets [dict create]
 foreach line [split [read_file $report_dir/eco_electrical_before.rpt] \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name limit]} {
     continue
   }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} {
     continue
   }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    if {[upsize [$driver instance]]} {
-      incr slew_fixed
+  set inst [$driver instance]
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
+    continue
+  }
+  set master [[$db_inst getMaster] getName]
+  set worst_before [worst max slow]
+  set target [expr {$limit * (1.0 - $slew_margin / 100.0)}]
+  set best ""
+  set best_slew [get_property $pin slew_max]
+  foreach larger [larger_cells $master] {
+    replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+    set slew [get_property $pin slew_max]
+    set trial_worst [worst max slow]
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    if {$slew < $best_slew && $trial_worst >= min($worst_before, $eco_setup_margin) - 0.1} {
+      set best $larger
+      set best_slew $slew
+      if {$slew <= $target} {
+        break
+      }
     }
   }
+  if {$best ne "" && $best_slew <= $target} {
+    replace_cell $inst [lindex [get_lib_cells */$best] 0]
+    puts [format "eco: %s to %s, %.1f ps at %s (limit %s)" [get_full_name $inst] $best $best_slew $name $limit]
+    incr slew_fixed
+  } else {
+    # A slew that no size mends comes from the wire. The net whose first route
+    # had most slew ran 100 um of M3 up the die's east edge instead of M7 over
+    # the slice, so such a net gets a new global route and new wires instead.
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set slew_nets [$net getName] $net
+    puts "eco: [$net getName] is routed again for its slew"
+  }
 }
-puts "eco: $slew_fixed drivers upsized for slew and load"
+puts "eco: $slew_fixed drivers upsized for slew and load, [dict size $slew_nets] nets to route again"
 
 # Hold at FF: delay buffers in front of each failing endpoint, each about
 # eco_hold_step ps, while setup at SS on that endpoint keeps its margin
@@ -193,8 +363,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
+# The fixes are made first, on the extracted parasitics, since every trial size
+# would otherwise mark its nets for the global router. The global router then
+# starts from the saved guides, and only the nets on new, resized or moved cells,
+# the nets with router violations and the nets with slew from their wires get new
+# guides and wires. The detailed router keeps every other wire.
+set reroute $slew_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -203,16 +377,24 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+      dict set reroute [$net getName] $net
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set drc_nets 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $report_dir/route_drc.rpt]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $reroute $name]} {
+    dict set reroute $name $net
+    incr drc_nets
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+set_router_resources
+global_route -start_incremental
+dict for {name net} $reroute {
+  route_again $net
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $reroute] nets routed again ($drc_nets for router violations)"
 
 global_route -end_incremental
 # The router's violations that remain are left to sign-off's routing and DRC checks,

@@ -8,6 +8,27 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# No M7 in the west margin beside the column. Column nets that climbed it had to
+# come back over the slice to reach their next repeater, and the only way across the
+# slice's edge there is an M6 jog through the pin windows of the req_ ports, where
+# the detailed router left shorts against the slice's own wires. The margin's port
+# buffers reach their pins on M4 and M6 and need no M7.
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set column_left [$die xMax]
+set column_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set column_left [expr {min($column_left, [[$inst getBBox] xMin])}]
+    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+odb::dbObstruction_create $block [[$db getTech] findLayer M7] \
+  [$die xMin] $column_bottom $column_left [$die yMax]
+puts [format "west margin: M7 obstruction from x = %.3f to %.3f um above y = %.3f um" \
+  [expr {double([$die xMin]) / $units}] [expr {double($column_left) / $units}] \
+  [expr {double($column_bottom) / $units}]]
+
 # Global routing on M2 to M7, with M8 given to the router without capacity and the
 # margins held to M7 for vertical runs (see the settings)
 set_router_resources
