@@ -76,8 +76,10 @@ run.
        With those runs held to M7, repeaters on long jogs and the launch
        registers of the far slices clocked up to 99 ps early, the rebuilt top
        has +36.1 ps of setup at SS on global routes
-       (``runs/srv6_encap_closure.rst``). Sign-off of the rebuilt routed top:
-       listed in ``signoff/pending`` until it passes.
+       (``runs/srv6_encap_closure.rst``). In the whole sign-off run of its
+       second route the ``inst_`` paths pass, and the worst path is slice 5's
+       ``stat_miss`` to a strip counter, -63.9 ps at SS (flat: -62.5 ps), listed
+       in ``signoff/pending`` until it passes.
    * - DR-4
      - A tie cell driving ``probe_len`` leaves the slice's Liberty without an
        arc on it, so the top never times its 900 um net. The late change would

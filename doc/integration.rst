@@ -75,7 +75,7 @@ interface specification, section Clocks, so that the block's control edges fall
 on the fabric's own edges. ``ctrl_phase`` must toggle whenever ``clk`` runs,
 including during both resets.
 
-.. list-table:: Insertion delay (not measured yet)
+.. list-table:: Insertion delay (targets not stated yet)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -91,6 +91,17 @@ including during both resets.
    * - Target insertion delay, FF
      - to be stated
      - to be stated
+   * - Measured, ``clk_core`` port registers, SS, TT, FF
+     - 532.1, 430.8, 371.6 ps
+     - not built
+   * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
+     - 566.5, 457.0, 393.1 ps
+     - not built
+
+The measured figures are the mean clock arrival at the port registers in the
+whole sign-off run of the rebuilt top's second route, which is not signed off
+(``runs/srv6_encap_closure.rst``). The targets are stated once the top's
+sign-off passes.
 
 The parser's, deparser's and control fabric's clocks must reach their own
 registers with the same insertion delay, within that tolerance. ``clk`` enters

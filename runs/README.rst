@@ -64,3 +64,30 @@ standard-cell area without taps and fill.
      - 0
      - 0, 0
      - 1,202
+   * - Top, first whole sign-off run
+     - ``srv6_encap_route.rst``
+     - GDS, sign-off open
+     - -345.5
+     - not recorded
+     - -45.1 (SS, shift)
+     - 0
+     - router 0, deck 32,977 V6 and 414 at slice edges
+     - 3,762
+   * - Top rebuilt, first route
+     - ``srv6_encap_closure.rst``
+     - detailed route, ECO route stopped (DRT-0206)
+     - -31.7
+     - not recorded
+     - +4.1 (FF)
+     - 0
+     - router 14
+     - not recorded
+   * - Top rebuilt, second route, sign-off without the ECO step's edits
+     - ``srv6_encap_closure.rst``
+     - GDS, sign-off not passed
+     - -63.9
+     - -88.4
+     - -66.3 (SS, shift)
+     - 0
+     - router 7, deck 39 at slice edges
+     - 3,821

@@ -116,6 +116,136 @@ incremental global route's guides and the detailed router's view of the routed
 wires disagree there. The rebuilt top therefore has no ECO database, GDS or
 sign-off run yet.
 
+Second route
+------------
+
+The route's violations at the west windows came from column nets that climbed M7
+in the west margin and came back over the slice through M6 jogs in the windows of
+the ``req_`` pins. The global-route stage now obstructs M7 in the west margin above
+the strip (``flow/scripts/top_grt.tcl``), where the margin's port buffers need only
+M4 and M6, and the route saves its guides as routed. Global routing gave +33.8 ps
+of setup at SS, +3.8 ps of hold at FF, one slew fault and no overflow. The detailed
+route (30 iterations, 1 h 58 min with 8 threads, 30.7 GB at its peak) left 7
+router violations instead of 14::
+
+    Viol/Layer          M3     M6
+    Metal Spacing        3      0
+    Short                1      7
+
+Three shorts and one spacing fault are still at the west windows' inner edge
+(x = 4.704 um), now on the slice's outermost M7 tracks: nets to slices 0 to 2 run
+up M7 at x = 4.50 to 4.69 um and change tracks through M6 jogs in the windows. One
+short lies at slice 0's east windows, and two M3 spacing faults lie between signal
+wires and the grid's via stacks in the strip.
+
+On the route's extracted parasitics the ECO step read::
+
+    routed: worst setup -63.9 ps, worst hold 3.9 ps at FF, 5 slew and load violations, 7 router violations
+
+The worst path is the one of the first route, slice 5's ``stat_miss`` to
+``gen_port[5].u_counters.miss``, whose capture clock arrives at 511.3 ps against
+the tree's mean of about 600 ps. The five slew faults are first jog repeaters of
+port 0 and port 6 nets. The worst, ``column_gen_port_0_u_link_inst_data_51_0_output``
+on the first route, ran 40 um east on M2, 100 um up M3 in the die's edge strip
+beyond the core and 40 um back, where M7 over the slice takes 104 um.
+
+ECO step
+--------
+
+The ECO step's first version upsized the latest cell of each failing path four
+rounds in a row. A trial on the first route's parasitics showed that it made
+setup worse, from -31.7 ps to -50.3 ps after one round and -68.8 ps after eight:
+BUFx8, the next size in its list after BUFx6f, is slower on a 104 um segment, and
+a larger last repeater loads the long wire before it. The step now works in this
+order (``flow/scripts/top_eco.tcl``):
+
+- a capture register whose failing pin keeps its hold margin gets BUFx4 delay
+  stages in front of its clock pin, up to eight, while the paths that it launches
+  keep their setup margin. Its other pins' hold, mostly the scan input, is left to
+  the hold step;
+- each cell of a failing path, and each buffer of the launch register's own clock
+  tree, is tried in every larger size of its function, and the change that gains
+  most on that endpoint without making the worst setup or hold worse is kept;
+- the driver of a pin over its slew limit takes the smallest size that brings it
+  10% under the limit, and a net that no size mends is routed again;
+- hold buffers in front of failing endpoints at FF;
+- the nets on new, resized or moved cells, the nets with router violations and
+  those to be routed again get new guides from the incremental global route.
+
+On the second route's parasitics the fixes gave::
+
+    eco: 4 clock delay stages at gen_port[5].u_counters.miss$_SDFF_PN0_: setup 25.6 ps, hold 197.7 ps, launched paths 27.7 ps
+    eco: 2 clock delay stages at gen_port[6].u_counters.header$_SDFF_PN0_: setup 19.7 ps, hold 225.6 ps, launched paths 87.6 ps
+    eco: worst setup 12.3 ps at SS, worst hold -19.1 ps at FF after the setup fixes
+    eco: 0 drivers upsized for slew and load, 5 nets to route again
+    eco: 7 hold buffers
+
+Their detailed route did not converge. This detailed router has no ECO mode: in a
+session of its own it takes up every net of the routed database again, and its
+first iteration, 42 minutes over the whole top, ended with 1,855 violations where
+the route step had left 7. Its second iteration still had 1,659 at 40% when it was
+stopped, so ten iterations would have taken about seven hours. The same held with
+guides drawn by hand over the pins of each net routed again and no global router
+(781 violations at 30% of the first iteration), and with the first route (433
+after the first iteration). The ECO's edits therefore have no routed database,
+and the whole sign-off run below was made on the second route as it stands, with
+fill, GDS, extraction and views, but without the ECO step's fixes.
+
+Whole sign-off run of the rebuilt top
+-------------------------------------
+
+``signoff run signoff/srv6_encap.toml -j 12`` on the second route, without the ECO
+step's fixes, ended in SIGNOFF FAIL: routing and ir had no pending rows yet, and
+both now have one. Lock, size, placement, structure, crossings, equiv, design, coverage,
+grid, parasitics, corners, rtl, bench, gatesim, macros, exceptions, clocks,
+constrained, power, sdc and mutants passed. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack
+     - setup -63.9 ps at SS in mode func, two endpoints (slice 5's and slice 6's
+       event outputs to the strip's counters); hold in mode shift -66.3 ps at SS,
+       -55.5 ps at TT and -53.5 ps at FF, about 60 endpoints from ``axi_aresetn``
+       and the AXI inputs
+   * - electrical
+     - 5 pins over the slew limit at SS, the worst 341.1 ps against 320 at
+       ``column_gen_port_0_u_link_inst_data_39_jog_1/A``
+   * - routing
+     - the route's 7 violations (above)
+   * - lvs
+     - 3 shorts between neighbouring ``hdr_data`` outputs at the east edges of
+       slices 0, 5 and 7, where a top via lands on a slice pin's own wire
+   * - ir
+     - static drop 2.71% on VSS and 2.18% on VDD against 2%, at ``clkbuf_link_5``
+       in the strip
+   * - drc
+     - 14 'M4 may not bend' and 25 V5 spacing markers, all at the slices' east
+       pin windows (x = 188.9 to 189.2 um); the grid's 32,977 V6 faults of the
+       first whole run are gone
+   * - levels
+     - "no run of its own has judged this GDS" for ``encap_slice``. This run's
+       build folder held a copy of the slice's sign-off report and views, not
+       the slice's own build; not traced further
+
+The hold misses in mode shift start at the AXI inputs, whose hold the CTS stage
+repaired in that mode before the global-route stage's repairs in mode func moved
+cells on these paths. The drop peaks where four of the seven roots of the column
+launch registers' trees, BUFx12 each, sit within 6 um of each other at the
+centroid of their registers. The LVS shorts come from the abstract: the slice's
+own wire from a pin into the block is left out of the obstructions with the pin,
+so a top via next to the pin can touch it.
+
+Flat timing across the hierarchy on the same database
+(``scripts/flat_timing.tcl``, both modes, SS and FF)::
+
+    worst max slack of the flat design at slow: -62.5 ps, from u_slice_5/stat_miss$_SDFF_PN0_/QN to gen_port[5].u_counters.miss$_SDFF_PN0_/D
+    worst min slack of the flat design at fast: -10.3 ps, from req_list[36] to u_slice_4/list_1[0]$_DFF_P_/D
+    PASS flat timing at slow in mode shift
+    PASS flat timing at fast in mode shift
+
 Trials that failed
 ------------------
 
@@ -133,12 +263,17 @@ Trials that failed
 Open
 ----
 
-- The router violations at the slices' west pin windows. The failing nets leave
-  their slot, climb M7 in the west margin at x = 4.18 um and step back onto M7
-  over the slice through an M6 jog inside the window, where the slice's own
-  shapes are. Region adjustments on M2, M4 and M6 over the windows at the side
-  edges, and M7 in the margins kept from column nets, are the next change.
-- The strip register clocked 80 ps early that ends the worst setup path, and the
-  port skew at FF (top registers 39 ps after the slices' on global routes).
-- The ECO step's route (DRT-0206 on ``clk``), and then the rebuilt top's GDS,
-  views and whole sign-off run.
+- The ECO step's route. Since the detailed router takes up the whole top again,
+  the next version makes its fixes on the global-route database, with the
+  extracted parasitics of the route that showed the misses, and then routes the
+  top again from there, as the route step does (about two hours).
+- Mode shift hold at the AXI inputs, which the ECO step does not time.
+- The drop at the launch registers' clock roots: the roots are to be spread along
+  the strip, or the strip's grid made denser there.
+- The abstract's pin wires (LVS shorts at the east windows), the column nets on
+  the slices' outermost M7 tracks (router shorts at the west windows), and the M3
+  spacing to the grid's via stacks in the strip.
+- The slew of the first jog repeaters of port 0. On the first route the worst such
+  net ran up M3 in the die's edge strip; the second route's five were not traced.
+- The flat timing script in mode shift does not show the AXI hold misses that
+  sign-off finds; the difference was not traced.

@@ -150,12 +150,14 @@ proc clock_pin_of {inst} {
 }
 
 # Setup, capture clock: a register whose capture clock comes early gets delay
-# stages in front of its clock pin, while its hold at FF and the setup of the
-# paths that it launches keep their margins. The strip's counters of slice events
+# stages in front of its clock pin, while the hold at FF of the failing pin and
+# the setup of the paths that it launches keep their margins. The hold of the
+# register's other pins, mostly its scan input from the chain's previous flop, is
+# left to the hold step below. The strip's counters of slice events
 # hang on register-tree leaves up to 90 ps before the tree's mean, and the events
 # cross the whole column to reach them.
 set eco_clock_step 20.0
-set eco_clock_limit 4
+set eco_clock_limit 8
 set clock_cell [lindex [get_lib_cells */$delay_buffer] 0]
 set clock_delays 0
 foreach entry [failing_endpoints max slow $eco_setup_margin] {
@@ -171,19 +173,24 @@ foreach entry [failing_endpoints max slow $eco_setup_margin] {
   }
   set db_clock_pin [sta::sta_to_db_pin $clock_pin]
   lassign [$db_clock_pin getAvgXY] found x y
-  for {set i 0} {$i < $eco_clock_limit} {incr i} {
-    if {[endpoint_slack max slow $pin] >= $eco_setup_margin} {
-      break
-    }
-    if {[endpoint_slack min fast $inst] < $eco_hold_margin + $eco_clock_step
-        || [launch_slack max slow $inst] < $eco_setup_margin + $eco_clock_step} {
+  set stages 0
+  while {$stages < $eco_clock_limit} {
+    set setup [endpoint_slack max slow $pin]
+    set hold [endpoint_slack min fast $pin]
+    set launch [launch_slack max slow $inst]
+    if {$setup >= $eco_setup_margin || $hold < $eco_hold_margin + $eco_clock_step
+        || $launch < $eco_setup_margin + $eco_clock_step} {
       break
     }
     insert_buffer -buffer_cell [get_name $clock_cell] -load_pins [list $clock_pin] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name eco_clock_$clock_delays -net_name eco_clock_net_$clock_delays
     incr clock_delays
+    incr stages
   }
+  puts [format "eco: %d clock delay stages at %s: setup %.1f ps, hold %.1f ps, launched paths %.1f ps" \
+    $stages [get_full_name $inst] [endpoint_slack max slow $pin] [endpoint_slack min fast $pin] \
+    [launch_slack max slow $inst]]
 }
 puts "eco: $clock_delays clock delay stages"
 
@@ -212,7 +219,7 @@ proc launch_clock_cells {path} {
 # Upsizing the last cell of a path blind made the column's segments slower, since
 # a larger repeater loads the long wire before it, and BUFx8 is slower than BUFx6f
 # on these segments.
-set eco_size_changes 6
+set eco_size_changes 12
 set resized 0
 foreach entry [failing_endpoints max slow $eco_setup_margin] {
   set pin [lindex $entry 0]
@@ -389,6 +396,53 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $report_dir/rou
     incr drc_nets
   }
 }
+# No M7 over the slices' side edges. In the route step column nets ran up the
+# outermost M7 tracks over the slices and changed tracks through M6 jogs in the
+# pin windows there, which left shorts against the slices' own wires at the
+# windows' inner edge (0.384 um from the slice's edge). With M7 held 0.45 um from
+# the edges, no via to M7 can land in a window. Nets with M7 guides in these bands
+# are routed again.
+set edge_band [expr {round(0.45 * $units)}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend bands [list [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]]
+  lappend bands [list [expr {[$box xMax] - $edge_band}] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach band $bands {
+  odb::dbObstruction_create $block $m7 {*}$band
+}
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] ne $m7} {
+      continue
+    }
+    set box [$guide getBox]
+    set found 0
+    foreach band $bands {
+      lassign $band x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      dict set reroute [$net getName] $net
+      incr edge_nets
+      break
+    }
+  }
+}
+puts "eco: [expr {[llength $bands] / 2}] slices with M7 held from their side edges, $edge_nets nets with M7 guides there"
+
 set_router_resources
 global_route -start_incremental
 dict for {name net} $reroute {

@@ -27,26 +27,26 @@ GDS and its views with `make -f flow/top.mk top`. It is not signed off. Its firs
 routed build missed setup by 345.5 ps, broke slew limits and showed shorts where
 top wires met the slices' edges (`runs/srv6_encap_route.rst`). The rebuilt top,
 with a new slice abstract, repeaters on long column jogs and useful skew on the
-column's launch registers, has +36.1 ps of setup at SS, +3.8 ps of hold at FF and
-no slew fault on global routes (`runs/srv6_encap_closure.rst`). Its detailed
-route left 14 router violations where column nets meet the slices' west pin
-windows, and on extracted parasitics it misses setup by 31.7 ps on one slice
-output path before the ECO step, whose detailed route then stopped with a
-connectivity error on the clock port's net. Its GDS and whole sign-off run wait
-for that step. The RTL is frozen at revision 9dfa125. Every open check
-stands in `signoff/pending` with its reason.
+column's launch registers, was routed twice (`runs/srv6_encap_closure.rst`). Its
+second route has 7 router violations, and its whole sign-off run, made on that
+route without the ECO step's fixes, misses setup by 63.9 ps on one slice output
+path, hold in mode shift by 66.3 ps at the AXI inputs, and the slew, IR-drop, DRC
+and LVS bars at the slices' pin windows and clock roots, each listed in
+`signoff/pending`. The ECO step's fixes reach +12.3 ps of setup on the route's
+parasitics, but the detailed router takes up the whole top again after them, and
+that route did not converge. The RTL is frozen at revision 9dfa125.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | rebuilt top on global routes: setup +36.1 ps (SS), hold +3.8 ps (FF); routed and extracted before the ECO step: setup -31.7 ps, hold +4.1 ps; first routed top in sign-off: setup -345.5 ps, hold -5.7 ps, shift hold -45.1 ps (misses, listed) | `runs/srv6_encap_closure.rst`, `runs/srv6_encap_route.rst` |
-| Top clock | one insertion delay for all port registers | first routed top: 583.9 ps mean insertion at SS (463.3 TT, 391.8 FF), 42.5 ps skew, clock-pin slew 25.5 ps at SS; top and slice registers within 9.2 ps at SS on global routes | `runs/srv6_encap_route.rst` |
+| Core clock, top | as above, slices by their routed views | rebuilt top, second route, sign-off: setup -63.9 ps (SS), hold +3.9 ps (FF) in mode func, hold -66.3 ps (SS) in mode shift (misses, listed); on global routes: setup +33.8 ps, hold +3.8 ps | `runs/srv6_encap_closure.rst` |
+| Top clock | one insertion delay for all port registers | rebuilt top, sign-off: port registers at 532.1 ps mean at SS (430.8 TT, 371.6 FF) on `clk_core` and 566.5 ps on `clk_ctrl`, port skew 5.2 and 3.7 ps, clock-pin slew 26.2 ps at TT | `runs/srv6_encap_closure.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
 | Slice cells | about 24,000 (estimate), at most 48,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 25,780 in the first routed top with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_route.rst` |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,587 in the rebuilt top with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_closure.rst` |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.9% | `runs/encap_slice_grid.rst` |
 | Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | `runs/encap_slice_route.rst` |
@@ -55,8 +55,8 @@ stands in `signoff/pending` with its reason.
 | SLVT share | at most 25% of cells | 0% | `scripts/check_slvt.tcl` |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 and clean | sign-off, `runs/encap_slice_grid.rst` |
 | Slice power | 3 mW per SRAM for analysis | 75.8 mW on the workload (estimate, typical-only SRAM views) | sign-off |
-| Static IR drop | 1% slice, 2% top | slice 0.46%; top 1.85% on VSS, 1.21% on VDD (estimate, see the run) | sign-off, `runs/encap_slice_grid.rst`, `runs/srv6_encap_route.rst` |
-| Sign-off | SIGNOFF PASS at both levels, both revisions | slice SIGNOFF PASS; top first whole run open (slack, electrical, drc, lvs and others listed); late change not started | `runs/signoff.csv` |
+| Static IR drop | 1% slice, 2% top | slice 0.46%; rebuilt top 2.71% on VSS and 2.18% on VDD at the launch registers' clock roots (miss, listed; estimate, see the run) | sign-off, `runs/encap_slice_grid.rst`, `runs/srv6_encap_closure.rst` |
+| Sign-off | SIGNOFF PASS at both levels, both revisions | slice SIGNOFF PASS; rebuilt top's whole run not signed off (slack, electrical, routing, ir, drc, lvs listed); late change not started | `runs/signoff.csv`, `runs/srv6_encap_closure.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
