@@ -230,9 +230,16 @@ constrained, power, sdc and mutants passed. The misses:
        build folder held a copy of the slice's sign-off report and views, not
        the slice's own build; not traced further
 
-The hold misses in mode shift start at the AXI inputs, whose hold the CTS stage
-repaired in that mode before the global-route stage's repairs in mode func moved
-cells on these paths. The drop peaks where four of the seven roots of the column
+The hold misses in mode shift start at the AXI inputs. The shift constraints
+count every input from one reference register, the one nearest the mean arrival
+of ``clk_shift`` over all port registers: ``gen_port[4].u_counters.miss_count[32]``
+at 501.5 ps at SS. The AXI inputs' registers hang behind the control clock's gate
+and are clocked at about 604 ps, so with a minimum input delay of 0 their hold
+misses by the difference less the input buffer. Mode func counts these ports from
+the mean arrival of ``clk_ctrl`` instead. The
+shift constraints need the same reference, a clock defined at the control gate's
+output in that mode; the change was not made in this run, since it reopens every
+stage from the clock tree. The drop peaks where four of the seven roots of the column
 launch registers' trees, BUFx12 each, sit within 6 um of each other at the
 centroid of their registers. The LVS shorts come from the abstract: the slice's
 own wire from a pin into the block is left out of the obstructions with the pin,
@@ -267,7 +274,8 @@ Open
   the next version makes its fixes on the global-route database, with the
   extracted parasitics of the route that showed the misses, and then routes the
   top again from there, as the route step does (about two hours).
-- Mode shift hold at the AXI inputs, which the ECO step does not time.
+- Mode shift hold at the AXI inputs: the shift constraints' reference for these
+  ports (above).
 - The drop at the launch registers' clock roots: the roots are to be spread along
   the strip, or the strip's grid made denser there.
 - The abstract's pin wires (LVS shorts at the east windows), the column nets on
