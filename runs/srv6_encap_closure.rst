@@ -236,10 +236,16 @@ of ``clk_shift`` over all port registers: ``gen_port[4].u_counters.miss_count[32
 at 501.5 ps at SS. The AXI inputs' registers hang behind the control clock's gate
 and are clocked at about 604 ps, so with a minimum input delay of 0 their hold
 misses by the difference less the input buffer. Mode func counts these ports from
-the mean arrival of ``clk_ctrl`` instead. The
-shift constraints need the same reference, a clock defined at the control gate's
-output in that mode; the change was not made in this run, since it reopens every
-stage from the clock tree. The drop peaks where four of the seven roots of the column
+the mean arrival of ``clk_ctrl`` instead. A trial
+defined a clock at the control gate's output in mode shift, ``clk_shift_ctrl``
+(divide by 1), and counted the AXI ports from its mean arrival. Sign-off's own
+timing on the same database (``--only slack,sdc,constrained,clocks,exceptions,crossings``)
+then passed every check but slack, with hold in mode shift at -53.8 ps at SS on one
+endpoint, ``scan_in[32]`` to the first flop of the top's chain 32, which is behind
+the gate. The flow's hold repair could not use these constraints: in its OpenROAD
+session the new clock's registers had no source latency (98.7 ps of clock network
+delay against about 600), so it found 69 endpoints at -532.7 ps and inserted 883
+hold buffers. The constraints were left as they were. The drop peaks where four of the seven roots of the column
 launch registers' trees, BUFx12 each, sit within 6 um of each other at the
 centroid of their registers. The LVS shorts come from the abstract: the slice's
 own wire from a pin into the block is left out of the obstructions with the pin,
@@ -275,7 +281,8 @@ Open
   extracted parasitics of the route that showed the misses, and then routes the
   top again from there, as the route step does (about two hours).
 - Mode shift hold at the AXI inputs: the shift constraints' reference for these
-  ports (above).
+  ports, and a clock at the control gate's output that the flow's OpenROAD
+  sessions time correctly (above).
 - The drop at the launch registers' clock roots: the roots are to be spread along
   the strip, or the strip's grid made denser there.
 - The abstract's pin wires (LVS shorts at the east windows), the column nets on
