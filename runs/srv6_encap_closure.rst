@@ -291,4 +291,6 @@ Open
 - The slew of the first jog repeaters of port 0. On the first route the worst such
   net ran up M3 in the die's edge strip; the second route's five were not traced.
 - The flat timing script in mode shift does not show the AXI hold misses that
-  sign-off finds; the difference was not traced.
+  sign-off finds. In the flat design the shift constraints' reference register is
+  chosen among the slices' port registers too, which are clocked later, and that
+  would explain it; this was not checked.
