@@ -259,6 +259,33 @@ Flat timing across the hierarchy on the same database
     PASS flat timing at slow in mode shift
     PASS flat timing at fast in mode shift
 
+ECO step on the global-route database
+-------------------------------------
+
+Since the detailed router routes the whole top again in any case, a trial made the
+same fixes on the global-route database, with the second route's extracted
+parasitics, and routed the top again from there with 30 iterations (7 threads,
+2 h 14 min, 19.2 GB at its peak). This version also held M7 0.45 um from the
+slices' side edges and routed again the 84 nets with M7 guides there. The route
+converged as the route step does (8,606, 1,325, 918, 106 and after 30 iterations
+13 violations), and the whole sign-off run on it gave::
+
+    PASS  slack in mode func (setup and hold, SS, TT, FF)
+    flat: worst max slack of the flat design at slow: 14.1 ps
+    fail hold/shift/SS: -0.066578 ns, axi_aresetn to control_reset_n$_DFF_P_/D; 60 of 7580 endpoints miss
+    fail opens: 13 of 31312 signal nets open: eco_hold_net_05960 ...
+    fail parasitics: 13 of 31296 loaded nets have no or partial parasitics: eco_clock_net_05954 ...
+    fail rules/Short/M6: 12 ..., column_gen_port_4_u_link_inst_data_13_0_output and inst:u_slice_0 at 4.831 73.296 um
+
+The setup figures do not count: the 13 nets of the new clock delay stages and
+hold buffers were left unrouted. The fixes were made before the incremental global
+route started, so it never took up the nets that they made, and the detailed router
+had no guides for them. The band along the slices' edges did not remove the window
+shorts either. It moved them to M7 tracks just outside the band, and there were 12
+instead of 4. The committed step (``flow/scripts/top_eco.tcl``) therefore starts the
+incremental global route before the fixes and has no band. It has not been run in
+that form.
+
 Trials that failed
 ------------------
 
@@ -276,10 +303,9 @@ Trials that failed
 Open
 ----
 
-- The ECO step's route. Since the detailed router takes up the whole top again,
-  the next version makes its fixes on the global-route database, with the
-  extracted parasitics of the route that showed the misses, and then routes the
-  top again from there, as the route step does (about two hours).
+- The ECO step in its committed form: fixes on the global-route database with
+  the route's parasitics, the incremental global route started before them, and a
+  whole detailed route (about two hours). It has not been run.
 - Mode shift hold at the AXI inputs: the shift constraints' reference for these
   ports, and a clock at the control gate's output that the flow's OpenROAD
   sessions time correctly (above).

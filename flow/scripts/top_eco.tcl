@@ -1,17 +1,20 @@
-# Last timing fixes on the routed top, on its extracted parasitics.
-# The resizer's repair cannot run here: with global-route estimates repair_timing
-# stops with RSZ-0074 on the net from a column launch register to its inverter,
-# even after a fresh global route, and with placement estimates beside the
-# extracted parasitics it crashes. A fresh global route would also give every net
-# new guides, and the detailed router would then route the whole top again. The
-# fixes are made by hand: delay stages at the clock pins of capture registers
-# clocked early, larger cells chosen by trial on setup paths and on drivers over
-# their slew limit, and delay buffers in front of hold endpoints. New and resized
-# cells are legalized with the rest held, and their nets routed again.
+# Last timing fixes of the top, found on the routed top's extracted parasitics and
+# made on its global-route database, which is then routed again.
+# The resizer's repair cannot run on the routed top: with global-route estimates
+# repair_timing stops with RSZ-0074 on the net from a column launch register to its
+# inverter, even after a fresh global route, and with placement estimates beside
+# the extracted parasitics it crashes. The fixes are made by hand: delay stages at
+# the clock pins of capture registers clocked early, larger cells chosen by trial
+# on setup paths and on drivers over their slew limit, and delay buffers in front of
+# hold endpoints. The detailed router has no ECO mode: on a routed database it
+# takes up every net again, and ten iterations after the fixes would have taken
+# about seven hours. So the fixes go onto the global-route database, which holds
+# the same netlist and placement, and the top is routed again from there as in the
+# route step.
 
 source flow/scripts/load.tcl
 
-read_stage $out_dir/5_2_route.odb
+read_stage $out_dir/5_1_grt.odb
 foreach scene [dict keys $corners] {
   read_spef -corner $scene $out_dir/5_2_route.spef
 }
@@ -65,9 +68,17 @@ puts [format "routed: worst setup %.1f ps, worst hold %.1f ps at FF, %d slew and
   $setup $hold $electrical $route_violations]
 if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0 && $route_violations == 0} {
   puts "eco: nothing to repair"
-  write_db $out_dir/5_3_eco.odb
+  file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
   exit
 }
+
+# The incremental global route starts before the fixes, so that it takes up the
+# nets that they make. Started after them, it left the 13 new nets of the clock
+# delay stages and hold buffers without guides, and the detailed router left them
+# open. Trial sizes that are taken back mark their nets too, which costs nothing
+# here, since the detailed router routes the whole top again.
+set_router_resources
+global_route -start_incremental
 
 # Cells before the fixes, to find the nets that they touch
 set before [dict create]
@@ -370,11 +381,9 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# The fixes are made first, on the extracted parasitics, since every trial size
-# would otherwise mark its nets for the global router. The global router then
-# starts from the saved guides, and only the nets on new, resized or moved cells,
-# the nets with router violations and the nets with slew from their wires get new
-# guides and wires. The detailed router keeps every other wire.
+# The incremental global route gives new guides to the nets on new, resized or
+# moved cells, the nets with router violations and the nets with slew from their
+# wires, and every other net keeps its guides.
 set reroute $slew_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -396,68 +405,21 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $report_dir/rou
     incr drc_nets
   }
 }
-# No M7 over the slices' side edges. In the route step column nets ran up the
-# outermost M7 tracks over the slices and changed tracks through M6 jogs in the
-# pin windows there, which left shorts against the slices' own wires at the
-# windows' inner edge (0.384 um from the slice's edge). With M7 held 0.45 um from
-# the edges, no via to M7 can land in a window. Nets with M7 guides in these bands
-# are routed again.
-set edge_band [expr {round(0.45 * $units)}]
-set m7 [[ord::get_db_tech] findLayer M7]
-set bands {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend bands [list [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]]
-  lappend bands [list [expr {[$box xMax] - $edge_band}] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach band $bands {
-  odb::dbObstruction_create $block $m7 {*}$band
-}
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]]} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if {[$guide getLayer] ne $m7} {
-      continue
-    }
-    set box [$guide getBox]
-    set found 0
-    foreach band $bands {
-      lassign $band x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        set found 1
-        break
-      }
-    }
-    if {$found} {
-      dict set reroute [$net getName] $net
-      incr edge_nets
-      break
-    }
-  }
-}
-puts "eco: [expr {[llength $bands] / 2}] slices with M7 held from their side edges, $edge_nets nets with M7 guides there"
 
-set_router_resources
-global_route -start_incremental
 dict for {name net} $reroute {
   route_again $net
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $reroute] nets routed again ($drc_nets for router violations)"
 
 global_route -end_incremental
-# The router's violations that remain are left to sign-off's routing and DRC checks,
-# which list them; more iterations did not remove them in the route step.
-set eco_route_iterations 10
+# Detailed route as in the route step. The router's violations that remain are
+# left to sign-off's routing and DRC checks, which list them.
+set eco_route_iterations 30
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -droute_end_iter $eco_route_iterations \
   -output_drc $report_dir/eco_drc.rpt \
+  -save_guide_updates \
   -verbose 1
 set route_violations [llength [regexp -all -inline -line {^\s*violation type:} [read_file $report_dir/eco_drc.rpt]]]
 puts "eco route: $route_violations violations"

@@ -33,8 +33,11 @@ route without the ECO step's fixes, misses setup by 63.9 ps on one slice output
 path, hold in mode shift by 66.3 ps at the AXI inputs, and the slew, IR-drop, DRC
 and LVS bars at the slices' pin windows and clock roots, each listed in
 `signoff/pending`. The ECO step's fixes reach +12.3 ps of setup on the route's
-parasitics, but the detailed router takes up the whole top again after them, and
-that route did not converge. The RTL is frozen at revision 9dfa125.
+parasitics, but the detailed router takes up the whole top again after them, so
+the step now makes them on the global-route database and routes the top again.
+A trial of that form converged to 13 router violations, but left the fixes' 13
+new nets unrouted; the committed step, which mends that, has not been run. The
+RTL is frozen at revision 9dfa125.
 
 ## Targets and results
 
