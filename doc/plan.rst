@@ -44,7 +44,8 @@ derives the sizes, budgets and margins of the implementation.
    * - Scan shift clock ``clk_shift``
      - 100 MHz, in mode ``shift`` only
    * - Slices
-     - 8, each about 24,000 cells (estimate) and 11 SRAMs
+     - 8, each about 6,000 cells and 11 SRAMs (corrected from the first
+       estimate of 24,000 after the first synthesis gave 5,930)
    * - Top logic
      - about 14,000 cells (estimate)
    * - Whole block
@@ -568,8 +569,11 @@ The slice's macros take 7,876 um2, from the sizes in their LEF views.
      -
      - 7,876.3
 
-With about 3,000 um2 of placed standard cells (24,000 cells at about
-0.125 um2 each, an estimate until the first synthesis), a core at 52%
+The first estimate of 24,000 cells a slice was corrected to about 6,000 after
+the first synthesis (5,930 cells, 847 um2). The sizing below is the first
+estimate's, with 3,000 um2 of placed standard cells (24,000 cells at about
+0.125 um2 each). The outline at RTL freeze was measured on the placed slice
+instead (Outline at RTL freeze). A core at 52%
 utilization is (7,876 + 3,000) / 0.52 = 20,900 um2. At a ratio of about 2:1
 that is about 205 by 102 um. Standard cells then fill only about 23% of the
 13,000 um2 left between the macros, which leaves room for the low placement
@@ -823,8 +827,9 @@ path beside the dictionary macro. In the base, ``probe_len`` comes from its own
 port register with the D input tied low and kept through synthesis. The pin
 therefore has the same clock to output arc as ``probe_hit`` from the start, the
 top times and repairs its 900 um net in the base, and the late change only
-rewires that register's input. The base's sign-off configuration lists the
-register as an allowed constant output, with that reason.
+rewires that register's input. The base's sign-off passes its structure check
+with that register in place and needs no allowance for it. Since the register
+already exists, the late change as written adds no flop (``doc/late_change.rst``).
 
 The late change keeps macros, floorplan, pins, clock tree, the existing scan
 order and the top frozen. Cells may be added, and up to 300 cells per partition

@@ -1,7 +1,7 @@
 # Slice partition: the specification's limits. Port budgets of the partition follow the top's and are set in its own configuration.
 kind = "block"
 kit = "asap7"
-cells = 48000                  # twice the 24,000-cell estimate; the size check allows 1.5 times this
+cells = 12000                  # twice the corrected estimate of 6,000 (four lanes gave 5,930 at first synthesis); the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% static drop; the top has 2%
@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_headers_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 184.95 by 97.20 um die at 52.9% utilization, with 0.5% for row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 18067

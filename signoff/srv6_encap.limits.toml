@@ -67,3 +67,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_headers_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 195.75 by 864.00 um die, eight slices in one column over the south strip, with 0.5% for row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 169974

@@ -48,7 +48,7 @@ RTL is frozen at revision 9dfa125.
 | Top clock | one insertion delay for all port registers | rebuilt top, sign-off: port registers at 532.1 ps mean at SS (430.8 TT, 371.6 FF) on `clk_core` and 566.5 ps on `clk_ctrl`, port skew 5.2 and 3.7 ps, clock-pin slew 26.2 ps at TT | `runs/srv6_encap_closure.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
-| Slice cells | about 24,000 (estimate), at most 48,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
+| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
 | Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,587 in the rebuilt top with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_closure.rst` |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.9% | `runs/encap_slice_grid.rst` |
