@@ -145,3 +145,5 @@ signoff:
 	scripts/signoff.sh
 
 -include flow/top.mk
+-include tb/counter/counter.mk
+-include eco/eco.mk

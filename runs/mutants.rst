@@ -133,6 +133,151 @@ staged word 3).
   revision. The late change drives ``probe_len``, and its bench can show the
   mutant as a nonzero result while the engine is busy.
 
+Counter bench
+-------------
+
+Survivors 93, 95, 97 and 102 sit in the header counters of ports 7, 1, 0 and 5,
+in segments 2 to 5 of the 64-bit event counter. The counter is a 4-bit low part
+and six 10-bit segments, so segment ``k`` starts at bit 4 + 10k and the carries
+that these mutants change come after 2^24 to 2^54 events. We wrote a unit bench
+of the counter, ``tb/counter/event_counter_tb.sv``, which reaches them in a few
+hundred cycles. It deposits a count just below a carry into the counter's
+registers, sets each segment's all-ones flag to match the segment as counting
+does, and compares the count in every cycle with a plain 64-bit sum, which
+wraps as the interface specification states. The target ``counter-bench`` in
+``tb/counter/counter.mk`` builds it with Verilator and runs it once for each
+test below. All six runs passed on the RTL, in 2.4 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Checks
+   * - ``test=carries``
+     - for each segment, six upper parts (random, all ones, zero): the segment
+       steps from 1022 to all ones, carries out after a second deposit of the
+       parts below it, and steps once more from zero with no carry out
+     - 655
+   * - ``test=bits``
+     - every bit from 1 to 63 set and cleared by a carry from a deposit just
+       below it
+     - 794
+   * - ``test=wrap``
+     - all ones held with no events, wrapped by each increment from 1 to 7, and
+       16 counts just below 2^64
+     - 149
+   * - ``test=reset``
+     - a core reset from all ones and from a random count, with increments
+       during the reset
+     - 47
+   * - ``test=climb``
+     - from reset, seven events a cycle to 2^24 + 2^14 with no deposit
+     - 2,399,151
+   * - ``test=random``, seed 1
+     - 2,000 random counts whose segments are zero, 1022, all ones or random,
+       twelve random increments each
+     - 26,001
+
+Each of the four mutants was put by hand into a copy of the counter's RTL in the
+build folder, outside the repository, and the bench was run on each copy. A
+copy changes the counter module, so the fault is in every instance and not only
+in the port of the draw. Every copy failed four or five of the six runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault put in
+     - Failing runs
+     - First failing line at the mutant's segment
+   * - 93
+     - segment 5 adds 0 instead of 1
+     - carries, bits, wrap, random
+     - ``segment 5, pick 0, after +4: count 0xff80000000000001, expected 0xffc0000000000001``
+   * - 95
+     - bit 1 of segment 5 (count bit 55) read as 0
+     - carries, bits, wrap, reset, random
+     - ``segment 5, pick 0, deposit: count 0xff3ffffffffffffd, expected 0xffbffffffffffffd``
+   * - 97
+     - segment 2 adds 0 instead of 1
+     - carries, bits, wrap, climb, random
+     - ``segment 2, pick 0, after +5: count 0xf20c02fbfe000003, expected 0xf20c02fbff000003``
+   * - 102
+     - segment 3's all-ones flag loaded in every cycle
+     - carries, bits, wrap, random
+     - ``segment 3, pick 0, after +3: count 0x69753ffc00000002, expected 0x69752ffc00000002``
+
+Each line begins with ``COUNTER FAIL``, and each failing run ends with
+``BENCH FAIL`` and exit status 1. In the line of 102, segment 3's flag was set
+while the segment stood at 1022, so the carry that took segment 3 to all ones
+also stepped segment 4 (0x352 to 0x353). The climb run caught 97 with no
+deposit, at the first carry into segment 2.
+
+The bench does not count in the sign-off command's mutant check. We named it
+once as an extra bench of the top and ran the bench, coverage and mutant checks.
+The command built it and ran it under every mutant, but it puts its mutants into
+a flattened netlist of ``srv6_encap``, in which the counters' registers have no
+names, while the unit bench instantiates ``event_counter`` from the unchanged
+RTL. It passed under every mutant, so the figures stayed at 28 of 30 and 15 of
+20. The command also asks of its benches that they instantiate the top and never
+reach inside it, which a deposit needs. The extra bench was taken out of the
+configuration again, and the unit bench stands as one of our own checks, beside
+the formal proof of the counter. The Makefile does not include its rules yet, so
+neither ``make ci`` nor ``make signoff`` runs it. No bench of the top reaches
+these segments within the bench's time limit, so 93, 95, 97 and 102 remain
+survivors of the sign-off check, within its bars.
+
+Mutant 101 is still open. It shows only when ``probe_len`` can be 1, which
+waits for the late change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, control draw
+     - Before
+     - With the extra bench
+     - Without it, final
+   * - caught
+     - 15 of 20
+     - 15 of 20
+     - 15 of 20
+   * - survivors
+     - 93, 95, 97, 101, 102
+     - 93, 95, 97, 101, 102
+     - 93, 95, 97, 101, 102
+   * - mutant check time
+     - 260 s
+     - 371 s
+     - 378 s
+
+The two runs of this change shared the machine with a place-and-route run, so
+their times compare with each other but not with the earlier 260 s. The
+command's lines with the extra bench::
+
+    PASS  bench        13 of 13 items passed, 51 s
+    PASS  coverage     3 of 3 items passed, 65 s
+    PASS  mutants      2 of 2 items passed, 371 s
+    all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+    control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+And without it, in the configuration as committed::
+
+    PASS  bench        13 of 13 items passed, 43 s
+    PASS  coverage     3 of 3 items passed, 48 s
+    PASS  mutants      2 of 2 items passed, 378 s
+    all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+    control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Both runs were made with the command below, the second with the output folder
+``signoff_final``::
+
+    signoff run signoff/srv6_encap.toml --only bench,coverage,mutants -j 4 --out /var/cache/srv6_encap/tb_counter/signoff
+
+The unit bench was run on the RTL only. The faults were put in by hand at module
+level, and the command's own mutants of the flattened top were not simulated
+with it.
+
 Not checked
 -----------
 

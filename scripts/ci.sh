@@ -32,6 +32,9 @@ step slice-function signoff run signoff/encap_slice.toml --only lock,design,benc
 step top-function signoff run signoff/srv6_encap.toml --only lock,design,bench,coverage,mutants \
     -j "$cores" --out build/ci/srv6_encap.function
 
+# Unit bench of the port counter, with counts deposited below each carry
+step counter-bench make counter-bench
+
 # No control output unknown after reset, in a four-state simulation
 step four-state tests/four_state/run.sh rtl
 
