@@ -230,7 +230,10 @@ a command taken at edge ``c``, the timing is as follows.
   all 64 bits equal the key's. ``probe_hit`` is 1 when a way matches and
   ``probe_way`` is the lowest-numbered such way. ``probe_free`` is 1 when
   some way is invalid, and ``probe_free_way`` is the lowest-numbered invalid
-  way. ``probe_len`` is 0.
+  way. ``probe_len`` is 0 in the base revision. In the late change a way
+  matches only when its length bit equals the key's and, for a 32-bit key,
+  bits 63 to 16 equal, and ``probe_len`` is the matched way's length bit
+  (0 with no match, see Late change in the plan).
 - ``DICT_WRITE`` reads the row in one freed dictionary cycle, replaces way
   ``inst_way`` with ``inst_data``, and writes the row back in a later freed
   dictionary cycle. Lookups between the two read the old row.
@@ -454,7 +457,7 @@ Bits   Field         Meaning
 15:14  ``way``       way of the result
 18:16  ``port``      port of the result
 27:19  ``list``      list of the result
-28     ``length``    matched length from the probe (0 in this revision)
+28     ``length``    matched length from the probe (0 in the base revision)
 31:29  zero
 =====  ============  ================================================
 
