@@ -49,6 +49,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ctrl [at_mean_arrival clk_ctrl]
 
+# Flat timing reads every slice's registers as the top's and would take a slice
+# register as the reference. It names the top's own reference pins instead.
+if {[info exists ::port_reference_pins]} {
+    set core [list -clock clk_core -reference_pin [get_pins [dict get $::port_reference_pins clk_core]]]
+    set ctrl [list -clock clk_ctrl -reference_pin [get_pins [dict get $::port_reference_pins clk_ctrl]]]
+}
+
 # Requests: the parser abuts the block
 set request_inputs [get_ports {req_valid* req_list* req_tag*}]
 set_input_delay {*}$core -max 330 $request_inputs

@@ -39,6 +39,12 @@ for {set bit 384} {$bit < 448} {incr bit} {
 # Port budgets: half the shift period on every port
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk_shift]
+
+# Flat timing reads every slice's registers as the top's and would take a slice
+# register as the reference. It names the top's own reference pin instead.
+if {[info exists ::port_reference_pins]} {
+    set shift [list -clock clk_shift -reference_pin [get_pins [dict get $::port_reference_pins clk_shift]]]
+}
 set_input_delay {*}$shift -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$shift -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$shift -max 5000 [all_outputs]

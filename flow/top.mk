@@ -22,8 +22,9 @@ SLICE_LIBS := $(foreach corner,slow fast typical,$(SLICE_VIEWS)/encap_slice_$(co
 TOP_OPENROAD := openroad -no_init -threads 8 -exit
 TOP_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=flow/top_settings.tcl OUT=$(TOP_OUT)
 
-# A tool run with its log; on failure the log's end is shown
-top_run = $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 30 $(TOP_LOGS)/$(2).log; exit 1; }
+# A tool run with its log, and its wall time and peak memory in times.txt; on failure
+# the log's end is shown
+top_run = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(TOP_LOGS)/times.txt env $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 30 $(TOP_LOGS)/$(2).log; exit 1; }
 
 .PHONY: top-synth slice-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds \
   top-final-report top-views top flat-timing flat-timing-final FORCE
@@ -46,7 +47,8 @@ top_final_inputs := $(TOP_COMMON) flow/scripts/fill.tcl
 top_gds_inputs := flow/settings.tcl flow/top_settings.tcl flow/scripts/stream.sh $(SLICE_VIEWS)/encap_slice.gds
 top_final_report_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/final_report.tcl constraints/$(TOP).func.sdc
 top_views_inputs := $(TOP_COMMON) flow/scripts/abstract.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-flat_timing_inputs := flow/settings.tcl flow/top_settings.tcl scripts/flat_timing.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+flat_timing_inputs := flow/settings.tcl flow/top_settings.tcl scripts/flat_timing.tcl scripts/port_reference.tcl \
+  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 
 # A stage reruns when the content of its inputs changes, never for a date alone:
 # its stamp is rewritten only when the hash differs from the one stored.
@@ -172,9 +174,29 @@ flat-timing-final: $(TOP_OUT)/6_report.done $(SLICE_VIEWS)/encap_slice.lef $(TOP
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
+	    $(TOP_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(TOP_OPENROAD) scripts/port_reference.tcl \
+	      > $(TOP_LOGS)/7_reference_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(TOP_LOGS)/7_reference_$${mode}_$$corner.log; exit 1; }; \
 	    FLAT_STAGE=final FLAT_MODE=$$mode FLAT_CORNER=$$corner OUT=$(TOP_OUT) sta -no_init -exit scripts/flat_timing.tcl \
 	      > $(TOP_LOGS)/7_flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(flat|parasitics|worst|FAIL|PASS)' $(TOP_LOGS)/7_flat_$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	exit $$failed
+
+# Hand-off to chip integration: the top's views of one revision, with a manifest of
+# sizes and checksums and the commit they came from. One extraction serves every
+# corner (the kit's extraction rules have one corner), so each corner's SPEF is the
+# same file under its corner's name.
+HANDOFF_REVISION ?= base
+HANDOFF := build/handoff/$(HANDOFF_REVISION)
+.PHONY: handoff
+handoff: $(TOP_VIEWS)/$(TOP).lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_VIEWS)/$(TOP).gds $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v $(HANDOFF)/
+	for corner in slow typical fast; do \
+	  cp $(TOP_VIEWS)/$(TOP)_$$corner.lib $(HANDOFF)/; \
+	  cp $(TOP_VIEWS)/$(TOP).$$corner.spef $(HANDOFF)/; \
+	done
+	cp $(TOP_VIEWS)/$(TOP).func.sdc $(TOP_VIEWS)/$(TOP).shift.sdc $(HANDOFF)/
+	python3 scripts/manifest.py $(HANDOFF) $(HANDOFF_REVISION)

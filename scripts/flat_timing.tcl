@@ -75,13 +75,33 @@ if {[llength $slices] != $slice_count} {
   fail "[llength $slices] slices linked, $slice_count planned"
 }
 
-# The routed design has its clock trees, and the port budgets count from their mean
+# The routed design has its clock trees, and the port budgets count from their mean,
+# at the reference pins that the top's own timing takes
 if {$stage eq "final"} {
   set ::clock_tree_built 1
+  set reference_file $out/reports/port_reference_${mode}_$corner.tcl
+  if {![file readable $reference_file]} {
+    fail "no file $reference_file (reference pins)"
+  }
+  source $reference_file
+  foreach {clock pin} $::port_reference_pins {
+    puts "port reference of $clock: $pin"
+  }
 }
 read_sdc $sdc_file
 if {$stage eq "final"} {
   set_propagated_clock [all_clocks]
+}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# In mode shift the SDC holds test_mode at 1, and OpenSTA then passes no rising edge
+# through a clock gate whose test enable is 1, which leaves the registers behind the
+# gates untimed (sign-off times them). test_mode is left free, and its own paths are
+# not timed, since it is static in every mode.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
 }
 
 # The SRAMs have a typical view only, as in the slice's own constraints

@@ -42,7 +42,9 @@ step scan-shift python3 tests/scan_shift/run.py --top srv6_encap --name final \
 step slice-slvt openroad -no_init -exit -db build/encap_slice/final.odb scripts/check_slvt.tcl
 step top-slvt openroad -no_init -exit -db build/srv6_encap/final.odb scripts/check_slvt.tcl
 step slice-floorplan make check-floorplan
+step counter-bench make counter-bench
 step counter-proof sby -f -d build/own_checks/event_counter tests/formal/event_counter.sby
+step ir-sum python3 scripts/check_ir_sum.py "$out/encap_slice/report.json" "$out/srv6_encap/report.json"
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -96,8 +96,10 @@ if {$corner eq "typical"} {
   # pin_window um around each signal pin, where the routing layers show the block's
   # own shapes. Pins covered by the whole block gave no access point (DRT-0073), and
   # a strip left open along the edge let top wires touch the block's wires there
-  # (GDS shorts). A shape that overlaps a pin on its layer is the pin's own wire and
-  # is left out, with the layer's spacing around the pin.
+  # (GDS shorts). A shape that overlaps a pin on its layer is the pin's own wire: its
+  # part inside the window is written into that pin's geometry. Left out of both pin
+  # and obstruction, it let a top via of the neighbouring net land on it (LVS shorts
+  # between hdr_data outputs, spacing faults at the east windows).
   set pin_window 0.3
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -116,7 +118,7 @@ if {$corner eq "typical"} {
         set layer [$box getTechLayer]
         set spacing [$layer getSpacing]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        dict lappend pins [$layer getName] [list $x0 $y0 $x1 $y1]
+        dict lappend pins [$layer getName] [list $x0 $y0 $x1 $y1 [$bterm getName]]
         dict lappend openings [$layer getName] [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
           [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
         lappend windows [list [expr {max($x0 - $window, [$die xMin])}] [expr {max($y0 - $window, [$die yMin])}] \
@@ -165,6 +167,7 @@ if {$corner eq "typical"} {
   # The block's own shapes near its edge, by layer, less the pins' own wires
   set edge_reach [expr {$window + round(0.2 * $units)}]
   set near_edge [dict create]
+  set own_wires [dict create]
   set file [open $shapes_lef]
   set in_obstructions 0
   set layer ""
@@ -185,6 +188,10 @@ if {$corner eq "typical"} {
         foreach pin [dict get $pins $layer] {
           if {[overlaps $rect $pin]} {
             set own 1
+            lassign $pin px0 py0 px1 py1 pin_name
+            set clipped [list [expr {max($x0, $px0 - $window)}] [expr {max($y0, $py0 - $window)}] \
+              [expr {min($x1, $px1 + $window)}] [expr {min($y1, $py1 + $window)}]]
+            dict lappend own_wires $pin_name [list $layer $clipped]
             break
           }
         }
@@ -206,8 +213,25 @@ if {$corner eq "typical"} {
   set drawn [dict create]
   set edited {}
   set obstruction_count 0
+  set own_wire_count 0
+  set pin_name ""
   foreach line $lines {
-    if {[string trim $line] eq "OBS"} {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name]} {
+    } elseif {$pin_name ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin_name} {
+      set pin_name ""
+    } elseif {$pin_name ne "" && [regexp {^(\s*)END\s*$} $line -> indent] && [dict exists $own_wires $pin_name]} {
+
+      # Pin's own wire into its port
+      foreach wire [dict get $own_wires $pin_name] {
+        lassign $wire wire_layer rect
+        lassign $rect x0 y0 x1 y1
+        lappend edited "$indent  LAYER $wire_layer ;"
+        lappend edited [format "%s    RECT  %.3f %.3f %.3f %.3f ;" $indent [expr {double($x0) / $units}] \
+          [expr {double($y0) / $units}] [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
+        incr own_wire_count
+      }
+      dict unset own_wires $pin_name
+    } elseif {[string trim $line] eq "OBS"} {
       set in_obstructions 1
     } elseif {$in_obstructions && [string trim $line] eq "END"} {
       set in_obstructions 0
@@ -253,6 +277,9 @@ if {$corner eq "typical"} {
   set file [open $views_dir/$design.lef w]
   puts -nonewline $file [join $edited \n]
   close $file
-  puts "abstract: [llength $windows] pin windows, $obstruction_count obstruction rectangles"
+  if {[dict size $own_wires] > 0} {
+    error "abstract: own wires of [dict size $own_wires] pins found no port: [dict keys $own_wires]"
+  }
+  puts "abstract: [llength $windows] pin windows, $own_wire_count own pin wires, $obstruction_count obstruction rectangles"
   write_verilog $parasitics_dir/$design.v
 }

@@ -7,6 +7,7 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
 proc microns {value} {
   return [expr {double($value) / $::units}]
@@ -202,10 +203,18 @@ proc clock_cell {master_name name input_net x y} {
   $inst setPlacementStatus PLACED
   return $net
 }
+# The roots stand link_root_spacing um apart along the strip, each with its chain of
+# delay stages beside it. At their groups' centres the roots of ports 4 to 7 lay
+# within 6 um, and the static drop under them reached 2.71% of VSS against 2%.
+set link_root_spacing 20.0
 set register_root [$block findNet clknet_register_root]
 set link_roots [dict create]
+set link_ports [lsort -integer [dict keys $link_groups]]
 dict for {port pins} $link_groups {
   lassign [centre $pins] x y
+  set rank [lsearch $link_ports $port]
+  set x [expr {round($x + ($rank - ([llength $link_ports] - 1) / 2.0) * [dbu $link_root_spacing])}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [dbu 10]))}]
   set root_net [clock_cell $trunk_buffer_cell clkbuf_link_$port $register_root $x $y]
   dict set link_roots $port [[$root_net getFirstOutput] getInst]
   set placed {}
@@ -423,6 +432,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     }
   }
 }
+
 set moved 0
 dict for {name inst} $port_flops {
   set clock_pin [$inst findITerm CLK]
@@ -454,6 +464,63 @@ dict for {name inst} $port_flops {
   }
 }
 puts "clock tree: [dict size $port_flops] port registers, $moved moved to another leaf"
+detailed_placement
+
+# Capture registers of the slices' stat_ and probe_ outputs. Such a net from slice k
+# runs through k + 1 column segments to the strip, and an early capture clock costs
+# the path in full: the worst path of the last routed top ended at a counter register
+# clocked 21 ps before the top registers' mean on extracted parasitics (-63.9 ps at
+# SS). Each leaf's group of them gets delay stages until it is clocked
+# capture_lateness ps after the mean. The paths that they launch into the counters
+# had more than 80 ps to spare.
+set capture_lateness 40.0
+set capture_stage_limit 6
+estimate_parasitics -placement
+set latencies [register_latencies slow]
+set capture_groups [dict create]
+foreach pin [get_fanout -from [get_pins {u_slice_*/stat_* u_slice_*/probe_*}] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]] \
+      || [dict exists $link_pins "[$inst getName]/CLK"] || ![dict exists $latencies "[$inst getName]/CLK"]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  dict set capture_groups [$net getName] [$inst getName] $clock_pin
+}
+set capture_count 0
+set capture_stages 0
+set group_index 0
+dict for {net_name members} $capture_groups {
+  set times {}
+  set pins {}
+  dict for {name clock_pin} $members {
+    lappend times [dict get $latencies $name/CLK]
+    lappend pins [get_pins [get_name [get_cells [[$clock_pin getInst] getName]]]/CLK]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set gate [gate_of [$block findNet $net_name]]
+  set lag [expr {[dict get $gate_means $gate] + $capture_lateness - $mean}]
+  set stages [expr {min($capture_stage_limit, max(0, int(round($lag / $delay_step))))}]
+  lassign [centre [dict values $members]] x y
+  set head [lindex [dict values $members] 0]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_capture_${group_index}_$stage -net_name clknet_capture_${group_index}_$stage
+    set stage_net [$head getNet]
+    $stage_net setSigType CLOCK
+    set buffer [[$stage_net getFirstOutput] getInst]
+    set head [$buffer findITerm A]
+    set pins [list [get_pins [get_name [get_cells [$buffer getName]]]/A]]
+    incr capture_stages
+  }
+  incr capture_count [dict size $members]
+  puts [format "capture registers on %s: %d at %.1f ps, %.1f ps from the target, %d delay stages" \
+    $net_name [dict size $members] $mean $lag $stages]
+  incr group_index
+}
+puts "clock tree: $capture_count capture registers of the slices' outputs on [dict size $capture_groups] leaves, $capture_stages delay stages"
 detailed_placement
 
 # Port budgets follow the tree's mean arrival from here on

@@ -4,6 +4,17 @@ read_stage $out_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 flow_exceptions
+
+# Layer resistance for the estimates on global routes (kohm/um, fF/um). The
+# extraction writes each straight run of a column net as one resistor with the run's
+# coupling on one end node, so its wire delay is about 0.69 R C where the estimate's
+# is 0.49 R C. On the last routed top the estimate was 60.7 ps short of extraction on
+# the twenty worst column paths, all of it in wire delay. Resistance raised by 26%
+# on M2 and M3 and 24% on M7, with the kit's capacitance, brings the mean difference
+# on those paths to +4.7 ps with a spread of 35.6 ps (one standard deviation).
+set_layer_rc -layer M2 -resistance 5.8251E-02 -capacitance 1.8454E-01
+set_layer_rc -layer M3 -resistance 4.5770E-02 -capacitance 1.5396E-01
+set_layer_rc -layer M7 -resistance 1.5539E-02 -capacitance 1.4703E-01
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -96,10 +96,15 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# No slot within column_edge_clearance um of the slices' side edges. The outermost
+# tracks lie over the pin windows and beside the west margin's M7 obstruction: nets
+# given them stepped onto M6 inside the windows (router shorts), or left M7 and ran
+# over the slice on M3 in the margin (slews of 341 ps on port 0's first jog repeaters).
+set column_edge_clearance 1.0
 set track_grid [$block findTrackGrid $m7]
 set free_tracks {}
 foreach x [$track_grid getGridX] {
-  if {$x < $slice_left || $x > $slice_right} {
+  if {$x < $slice_left + [dbu $column_edge_clearance] || $x > $slice_right - [dbu $column_edge_clearance]} {
     continue
   }
   set blocked 0
@@ -126,6 +131,7 @@ dict for {net members} $column_nets {
 }
 set ordered [lsort -integer -index 1 $ordered]
 set ordered [lsort -integer -decreasing -index 2 $ordered]
+puts "column: [llength $ordered] nets for [llength $slots] M7 slots"
 if {[llength $ordered] > [llength $slots]} {
   fail "[llength $ordered] column nets for [llength $slots] M7 slots"
 }

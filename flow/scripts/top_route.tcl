@@ -9,6 +9,10 @@ read_db $out_dir/5_1_grt.odb
 # the wires that exist. Without them the ECO step's detailed router stopped with
 # DRT-0206 on the clock port's net, which the ECO had not touched.
 set route_iterations 30
+
+# Twelve of the machine's 15 cores, pinned so that the route repeats exactly. At 8
+# threads the route took 1 h 58 min and 30.7 GB at its peak.
+set_thread_count 12
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -droute_end_iter $route_iterations \
