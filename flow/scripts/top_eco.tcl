@@ -1,20 +1,16 @@
 # Last timing fixes of the top, found on the routed top's extracted parasitics and
-# made on its global-route database, which is then routed again.
+# made on the routed database, whose untouched wires stay as they are.
 # The resizer's repair cannot run on the routed top: with global-route estimates
 # repair_timing stops with RSZ-0074 on the net from a column launch register to its
 # inverter, even after a fresh global route, and with placement estimates beside
 # the extracted parasitics it crashes. The fixes are made by hand: delay stages at
 # the clock pins of capture registers clocked early, larger cells chosen by trial
 # on setup paths and on drivers over their slew limit, and delay buffers in front of
-# hold endpoints. The detailed router has no ECO mode: on a routed database it
-# takes up every net again, and ten iterations after the fixes would have taken
-# about seven hours. So the fixes go onto the global-route database, which holds
-# the same netlist and placement, and the top is routed again from there as in the
-# route step.
+# hold endpoints.
 
 source flow/scripts/load.tcl
 
-read_stage $out_dir/5_1_grt.odb
+read_stage $out_dir/5_2_route.odb
 foreach scene [dict keys $corners] {
   read_spef -corner $scene $out_dir/5_2_route.spef
 }
@@ -75,8 +71,8 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0
 # The incremental global route starts before the fixes, so that it takes up the
 # nets that they make. Started after them, it left the 13 new nets of the clock
 # delay stages and hold buffers without guides, and the detailed router left them
-# open. Trial sizes that are taken back mark their nets too, which costs nothing
-# here, since the detailed router routes the whole top again.
+# open. Trial sizes that are taken back mark their nets too. Those nets get new
+# guides but keep their wires, and the detailed router leaves them alone.
 set_router_resources
 global_route -start_incremental
 
@@ -412,16 +408,198 @@ dict for {name net} $reroute {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $reroute] nets routed again ($drc_nets for router violations)"
 
 global_route -end_incremental
-# Detailed route as in the route step. The router's violations that remain are
-# left to sign-off's routing and DRC checks, which list them.
-set eco_route_iterations 30
+
+# In a session of its own on the routed top, the detailed router visits every gcell
+# in its first iteration and prepares every routed net there, although it rips none
+# of them up in its first three iterations: with only the nets above unrouted, a
+# tenth of that iteration took 11 minutes with 4 threads, where the route step's
+# whole first iteration takes 45 minutes with 8. So every other routed net is held
+# for the route as a special net, with its wire's shapes as special wires, while its
+# wire, guides and cell pins are kept aside. The router then takes it as fixed metal
+# and finds no net of its own in most gcells. With the pins left on a held net, the
+# router crashed when it wrote its result (double free in dbITerm::setAccessPoint).
+# Routed nets with metal on M1 to M3 over a changed cell stay free, since a new pin
+# may need their tracks: the router rips one up only for a violation.
+set eco_window_margin 0.3
+set eco_route_iterations 10
+
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
+}
+
+# Whether a shape lies on M1 to M3 within one of the windows
+proc in_windows {shape windows} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set low [expr {[[$via getBottomLayer] getName] in {M1 M2}}]
+  } else {
+    set low [expr {[[$shape getTechLayer] getName] in {M1 M2 M3}}]
+  }
+  if {!$low} {
+    return 0
+  }
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hold one routed net, unless it has metal in a window
+proc hold_net {net windows} {
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  set boxes {}
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {[$shape isViaBox]} {
+        continue
+      }
+      if {[in_windows $shape $windows]} {
+        return 0
+      }
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $step]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend boxes [list $via [$point getX] [$point getY]]
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # A special wire of any shape type other than NONE is read by the router as
+  # drawn; NONE would extend each end by half its width.
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $special_wire {*}$box COREWIRE
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  set wire [$net getWire]
+  $wire detach
+  set iterms [$net getITerms]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  dict set ::held [$net getName] [list $wire $guides $iterms $dont_touch]
+  $net setSpecial
+  return 1
+}
+
+proc release_net {net} {
+  lassign [dict get $::held [$net getName]] wire guides iterms dont_touch
+  foreach special_wire [$net getSWires] {
+    odb::dbSWire_destroy $special_wire
+  }
+  $net clearSpecial
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $net setDoNotTouch $dont_touch
+  $wire attach $net
+  foreach entry $guides {
+    lassign $entry layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+
+set margin [expr {round($eco_window_margin * $units)}]
+set windows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set ::held [dict create]
+set free [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  if {![hold_net $net $windows]} {
+    dict set free [$net getName] [wire_signature $net]
+  }
+}
+puts "eco route: [dict size $::held] routed nets held, [dict size $free] beside the changed cells free"
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set start [clock milliseconds]
 detailed_route \
   -droute_end_iter $eco_route_iterations \
   -output_drc $report_dir/eco_drc.rpt \
-  -save_guide_updates \
   -verbose 1
-set route_violations [llength [regexp -all -inline -line {^\s*violation type:} [read_file $report_dir/eco_drc.rpt]]]
-puts "eco route: $route_violations violations"
+set route_minutes [expr {([clock milliseconds] - $start) / 60000.0}]
+dict for {name entry} $::held {
+  release_net [$block findNet $name]
+}
+
+# Figures of the route. A violation of the route step without a net that the
+# router could move was out of its sight and stands as it was.
+set moved 0
+dict for {name signature} $free {
+  if {[wire_signature [$block findNet $name]] ne $signature} {
+    incr moved
+  }
+}
+set open 0
+dict for {name net} $reroute {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+set carried 0
+foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read_file $report_dir/route_drc.rpt]] {
+  set seen 0
+  foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
+    if {[dict exists $reroute $name] || [dict exists $free $name]} {
+      set seen 1
+    }
+  }
+  if {!$seen} {
+    incr carried
+  }
+}
+set eco_violations [llength [regexp -all -inline -line {^\s*violation type:} [read_file $report_dir/eco_drc.rpt]]]
+set total [expr {$eco_violations + $carried}]
+puts [format "eco route: %d nets routed again and %d free nets changed by the router, %.1f min with %d threads" \
+  [dict size $reroute] $moved $route_minutes $threads]
+puts [format "eco route: router violations %d after the route step, %d after the eco (%d found by its router, %d of the route step's out of its sight)" \
+  $route_violations $total $eco_violations $carried]
 
 write_db $out_dir/5_3_eco.odb
+
+if {$open > 0} {
+  fail "$open nets routed again are still open"
+}
+if {$total > $route_violations} {
+  fail "the eco route left $total router violations, more than the route step's $route_violations"
+}
