@@ -145,5 +145,6 @@ signoff:
 	scripts/signoff.sh
 
 -include flow/top.mk
+-include flow/liberty_compare.mk
 -include tb/counter/counter.mk
 -include eco/eco.mk

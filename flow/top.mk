@@ -198,5 +198,8 @@ handoff: $(TOP_VIEWS)/$(TOP).lef
 	  cp $(TOP_VIEWS)/$(TOP)_$$corner.lib $(HANDOFF)/; \
 	  cp $(TOP_VIEWS)/$(TOP).$$corner.spef $(HANDOFF)/; \
 	done
-	cp $(TOP_VIEWS)/$(TOP).func.sdc $(TOP_VIEWS)/$(TOP).shift.sdc $(HANDOFF)/
+	for mode in func shift; do \
+	  $(call top_run,$(TOP_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(TOP).$$mode.sdc \
+	    $(TOP_OPENROAD) scripts/write_handoff_sdc.tcl,8_handoff_sdc_$$mode); \
+	done
 	python3 scripts/manifest.py $(HANDOFF) $(HANDOFF_REVISION)

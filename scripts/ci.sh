@@ -35,6 +35,10 @@ step top-function signoff run signoff/srv6_encap.toml --only lock,design,bench,c
 # Unit bench of the port counter, with counts deposited below each carry
 step counter-bench make counter-bench
 
+# The late change's patches: its benches pass on the patched RTL, the base's on the
+# base RTL, and its directed cases fail on the base RTL
+step late-change-rtl make eco-rtl ECO_OUT=build/ci/eco
+
 # No control output unknown after reset, in a four-state simulation
 step four-state tests/four_state/run.sh rtl
 

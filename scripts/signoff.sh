@@ -35,6 +35,7 @@ step top-signoff signoff run signoff/srv6_encap.toml -j "$cores" --out "$out/srv
 
 # Own checks
 step flat-timing make flat-timing-final
+step liberty-compare make liberty-compare
 step four-state-rtl tests/four_state/run.sh rtl
 step four-state-netlist tests/four_state/run.sh netlist build/srv6_encap/views/srv6_encap.v
 step scan-shift python3 tests/scan_shift/run.py --top srv6_encap --name final \
