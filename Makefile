@@ -148,3 +148,4 @@ signoff:
 -include flow/liberty_compare.mk
 -include tb/counter/counter.mk
 -include eco/eco.mk
+-include eco/late_change.mk

@@ -1,0 +1,116 @@
+# Make rules of the late change's layout on the base's routed slice.
+# Included from the Makefile, or run alone: make -f eco/late_change.mk eco-slice ECO_PD_OUT=build/eco
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ECO_PD_OUT ?= build/eco
+ECO_PD_THREADS ?= 4
+ifndef ECO_SRC
+ECO_OUT ?= $(ECO_PD_OUT)
+include eco/eco.mk
+endif
+
+LATE_BASE := build/encap_slice
+LATE_OUT := $(ECO_PD_OUT)/encap_slice
+LATE_ROOT := $(abspath $(LATE_OUT))
+LATE_LOGS := $(LATE_ROOT)/logs
+LATE_SETTINGS := $(LATE_OUT)/settings.tcl
+LATE_OPENROAD := openroad -no_init -threads $(ECO_PD_THREADS) -exit
+LATE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen OUT=$(LATE_OUT) FLOW_SETTINGS=$(LATE_SETTINGS)
+LATE_STAGE_ENV := $(LATE_ENV) LATE_CHANGE_NETLIST=$(LATE_OUT)/synth.v \
+  LATE_CHANGE_BASE_DB=$(LATE_OUT)/base/5_3_eco.odb LATE_CHANGE_BASE_SPEF=$(LATE_OUT)/base/final.spef \
+  LATE_CHANGE_BASE_CHAINS=$(LATE_OUT)/base/scan_chains.txt
+LATE_RTL := designs/encap_slice.json $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
+
+# A tool run with its log, and its wall time and peak memory in times.txt; on failure
+# the log's end is shown
+late_run = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(LATE_LOGS)/times.txt env $(1) > $(LATE_LOGS)/$(2).log 2>&1 \
+  || { tail -n 30 $(LATE_LOGS)/$(2).log; exit 1; }
+
+.PHONY: eco-slice eco-slice-views eco-scan-order eco-scan-catch eco-slice-signoff
+
+eco-slice: $(LATE_OUT)/6_report.done eco-slice-views eco-scan-order
+
+# The base's routed slice, its parasitics, chains and sign-off database, copied
+$(LATE_OUT)/base/5_3_eco.odb: $(LATE_BASE)/5_3_eco.odb $(LATE_BASE)/final.odb $(LATE_BASE)/final.spef $(LATE_BASE)/scan_chains.txt
+	mkdir -p $(LATE_OUT)/base $(LATE_OUT)/reports $(LATE_LOGS)
+	cp $(LATE_BASE)/final.odb $(LATE_BASE)/final.spef $(LATE_BASE)/scan_chains.txt $(LATE_OUT)/base/
+	cp $(LATE_BASE)/reports/route_drc.rpt $(LATE_OUT)/reports/
+	cp $< $@
+
+# The late change's settings: the base's, with our thread budget and the picture in
+# the build folder
+$(LATE_SETTINGS): flow/settings.tcl
+	mkdir -p $(LATE_OUT)
+	printf 'source flow/settings.tcl\nset threads $(ECO_PD_THREADS)\nset final_picture $(LATE_OUT)/encap_slice_final.png\n' > $@
+
+# Synthesis of the patched RTL by the project's script
+$(LATE_OUT)/synth.v: eco/rtl.patch $(LATE_RTL) flow/scripts/synth.tcl
+	mkdir -p $(LATE_LOGS)
+	rm -rf $(LATE_OUT)/rtl_src
+	mkdir -p $(LATE_OUT)/rtl_src
+	cp -r rtl designs $(LATE_OUT)/rtl_src/
+	patch -p1 --batch --forward --quiet -d $(LATE_OUT)/rtl_src < eco/rtl.patch
+	cd $(LATE_OUT)/rtl_src && $(call late_run,DESIGN=encap_slice OUT=$(LATE_ROOT) TMPDIR=/tmp yosys -c $(CURDIR)/flow/scripts/synth.tcl,1_synth)
+	tail -n 8 $(LATE_OUT)/synth_stat.txt
+
+# The changed registers' cones, then the stage on the base's database
+$(LATE_OUT)/late_change_cone.tcl: $(LATE_OUT)/synth.v $(LATE_OUT)/base/5_3_eco.odb $(LATE_SETTINGS) flow/scripts/late_change.tcl
+	$(call late_run,$(LATE_STAGE_ENV) LATE_CHANGE_STEP=cone $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_3_cone)
+	grep '^late change cone' $(LATE_LOGS)/5_3_cone.log
+$(LATE_OUT)/5_3_eco.odb: $(LATE_OUT)/late_change_cone.tcl
+	$(call late_run,$(LATE_STAGE_ENV) LATE_CHANGE_STEP=apply $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_3_late_change)
+	cat $(LATE_OUT)/reports/late_change_summary.txt
+
+# Fill, GDS, parasitics and figures by the base's scripts
+$(LATE_OUT)/final.odb: $(LATE_OUT)/5_3_eco.odb flow/scripts/fill.tcl
+	$(call late_run,$(LATE_ENV) $(LATE_OPENROAD) flow/scripts/fill.tcl,6_1_fill)
+$(LATE_OUT)/final.gds: $(LATE_OUT)/final.odb flow/scripts/stream.sh
+	$(call late_run,$(LATE_ENV) flow/scripts/stream.sh,6_2_gds)
+$(LATE_OUT)/6_report.done: $(LATE_OUT)/final.gds flow/scripts/extract.tcl flow/scripts/final_report.tcl
+	$(call late_run,$(LATE_ENV) EXTRACT_ODB=$(LATE_OUT)/final.odb EXTRACT_SPEF=$(LATE_OUT)/final.spef $(LATE_OPENROAD) flow/scripts/extract.tcl,6_3_extract)
+	$(call late_run,$(LATE_ENV) $(LATE_OPENROAD) flow/scripts/final_report.tcl,6_3_report)
+	cat $(LATE_OUT)/reports/final_summary.txt
+	touch $@
+
+# Views for chip integration, one session a corner, as the base's views are made
+eco-slice-views: $(LATE_OUT)/views/encap_slice.lef
+$(LATE_OUT)/views/encap_slice.lef: $(LATE_OUT)/6_report.done flow/scripts/abstract.tcl
+	mkdir -p $(LATE_OUT)/views
+	for corner in slow fast typical; do \
+	  $(call late_run,$(LATE_ENV) CORNER=$$corner VIEW_DB=$(LATE_OUT)/final.odb VIEW_SPEF=$(LATE_OUT)/final.spef \
+	    VIEWS=$(LATE_OUT)/views PARASITICS=$(LATE_OUT)/parasitics $(LATE_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
+	done
+	cp $(LATE_OUT)/final.gds $(LATE_OUT)/views/encap_slice.gds
+	cp $(LATE_OUT)/final.spef $(LATE_OUT)/views/encap_slice.spef
+	cp $(LATE_OUT)/final.v $(LATE_OUT)/views/encap_slice.v
+	cp constraints/encap_slice.func.sdc constraints/encap_slice.shift.sdc $(LATE_OUT)/views/
+
+# Our own check of what sign-off does not measure: the base flops' scan order
+eco-scan-order: $(LATE_OUT)/final.odb
+	scripts/check_scan_order.py --base $(LATE_OUT)/base/scan_chains.txt --netlist $(LATE_OUT)/final.v \
+	  --chains $(LATE_OUT)/scan_chains.txt
+
+# The check must fail on a base order with two flops swapped, and on a netlist with
+# a flop left off every chain
+eco-scan-catch: $(LATE_OUT)/final.odb
+	mkdir -p $(LATE_OUT)/scan_catch
+	awk '{ lines[NR] = $$0 } !/^#/ && $$1 == 1 && $$2 == 5 { five = NR } !/^#/ && $$1 == 1 && $$2 == 6 { six = NR } \
+	  END { split(lines[five], a); split(lines[six], b); lines[five] = "1 5 " b[3]; lines[six] = "1 6 " a[3]; \
+	  for (i = 1; i <= NR; i++) print lines[i] }' $(LATE_OUT)/base/scan_chains.txt > $(LATE_OUT)/scan_catch/swapped_chains.txt
+	if scripts/check_scan_order.py --base $(LATE_OUT)/scan_catch/swapped_chains.txt --netlist $(LATE_OUT)/final.v; then \
+	  echo "eco-scan-catch: two swapped base flops were not found"; exit 1; fi
+	sed 's/^endmodule/ SDFHx1_ASAP7_75t_R late_change_unchained (.CLK(clk), .SE(scan_en), .SI(1'"'"'b0), .D(1'"'"'b0));\nendmodule/' \
+	  $(LATE_OUT)/final.v > $(LATE_OUT)/scan_catch/unchained.v
+	if scripts/check_scan_order.py --base $(LATE_OUT)/base/scan_chains.txt --netlist $(LATE_OUT)/scan_catch/unchained.v; then \
+	  echo "eco-scan-catch: a flop left off the chains was not found"; exit 1; fi
+	echo "eco-scan-catch: both bad inputs failed"
+
+# Sign-off of the late change's slice, from the patched sources' root, which holds the
+# late change's RTL, benches and vectors
+eco-slice-signoff: eco-src
+	cp signoff/encap_slice.eco.toml signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
+	cd $(ECO_SRC) && signoff run signoff/encap_slice.eco.toml -D layout=$(LATE_ROOT) -j $(ECO_PD_THREADS) \
+	  --out $(abspath $(ECO_PD_OUT))/signoff
