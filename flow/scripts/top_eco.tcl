@@ -341,7 +341,18 @@ set eco_hold_step 8.0
 set eco_hold_limit 12
 set delay_cell [lindex [get_lib_cells */$eco_hold_buffer] 0]
 set inserted 0
-foreach entry [failing_endpoints min fast $eco_hold_margin] {
+# At SS only clk_core's endpoints count. With every corner loaded the control
+# clock's registers get a latency that mixes the corners (see the settings).
+set hold_entries [failing_endpoints min fast $eco_hold_margin]
+foreach path [find_timing_paths -path_delay min -scenes slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[get_name [get_property $path endpoint_clock]] eq "clk_core" \
+      && [lsearch -exact -index 0 $hold_entries $pin] < 0} {
+    lappend hold_entries [list $pin [get_property $path slack]]
+  }
+}
+foreach entry $hold_entries {
   lassign $entry pin slack
   set count [expr {int(ceil(($eco_hold_margin - $slack) / $eco_hold_step))}]
   set count [expr {min($count, $eco_hold_limit)}]
@@ -358,7 +369,8 @@ foreach entry [failing_endpoints min fast $eco_hold_margin] {
     incr inserted
   }
 }
-puts "eco: $inserted hold buffers"
+puts "eco: $inserted hold buffers in mode func at FF and SS"
+
 
 # Legal places for new and resized cells, the rest held
 set locked {}
@@ -408,6 +420,81 @@ dict for {name net} $reroute {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $reroute] nets routed again ($drc_nets for router violations)"
 
 global_route -end_incremental
+
+# A column segment routed again runs on M7 over the slice. The global router sent
+# port 0's first jog nets 100 um up the die's east edge on M3, and back over the
+# channel on M2, where M7 over the slice was free: each such net slewed 350 to
+# 373 ps at SS, and column nets that came back from a margin left M6 shorts in the
+# slices' pin windows. A column net whose two pins lie over 50 um apart and within
+# column_guide_reach um in x gets the guides of a plain segment instead of the
+# global router's: both pins' gcells on M1 to M7, and M7 between them.
+set gcell_grid [$block getGCellGrid]
+set gcell_xs [$gcell_grid getGridX]
+set gcell_ys [$gcell_grid getGridY]
+proc gcell_of {position edges limit} {
+  set low 0
+  set high [expr {[llength $edges] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $edges $middle] <= $position} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  set start [lindex $edges $low]
+  set end [expr {$low + 1 < [llength $edges] ? [lindex $edges [expr {$low + 1}]] : $limit}]
+  return [list $start $end]
+}
+set guide_layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  lappend guide_layers [[ord::get_db_tech] findLayer $name]
+}
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set column_guide_reach 5.0
+set die [$block getDieArea]
+set column_guides 0
+dict for {name net} $reroute {
+  if {![string match column_* $name] || [llength [$net getITerms]] != 2} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lassign [gcell_of $x $gcell_xs [$die xMax]] x0 x1
+    lassign [gcell_of $y $gcell_ys [$die yMax]] y0 y1
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  lassign $boxes first second
+  if {abs([lindex $first 0] - [lindex $second 0]) > [expr {round($column_guide_reach * $units)}] \
+      || abs([lindex $first 1] - [lindex $second 1]) < [expr {round(50.0 * $units)}]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach box $boxes {
+    foreach layer $guide_layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+    }
+  }
+  odb::dbGuide_create $net $m7_layer $m7_layer [odb::new_Rect [lindex $first 0] \
+    [expr {min([lindex $first 1], [lindex $second 1])}] [lindex $first 2] \
+    [expr {max([lindex $first 3], [lindex $second 3])}]] 0
+
+  # Pins in neighbouring gcell columns: the step across on the horizontal layers,
+  # in the second pin's gcell row
+  if {[lindex $first 0] != [lindex $second 0]} {
+    set step [odb::new_Rect [expr {min([lindex $first 0], [lindex $second 0])}] [lindex $second 1] \
+      [expr {max([lindex $first 2], [lindex $second 2])}] [lindex $second 3]]
+    foreach name {M2 M4 M6} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      odb::dbGuide_create $net $layer $layer $step 0
+    }
+  }
+  incr column_guides
+}
+puts "eco: $column_guides column segments routed again on M7 guides"
 
 # In a session of its own on the routed top, the detailed router visits every gcell
 # in its first iteration and prepares every routed net there, although it rips none
