@@ -78,8 +78,11 @@ run.
        has +36.1 ps of setup at SS on global routes
        (``runs/srv6_encap_closure.rst``). In the whole sign-off run of its
        second route the ``inst_`` paths pass, and the worst path is slice 5's
-       ``stat_miss`` to a strip counter, -63.9 ps at SS (flat: -62.5 ps), listed
-       in ``signoff/pending`` until it passes.
+       ``stat_miss`` to a strip counter, -63.9 ps at SS (flat: -62.5 ps). The
+       third build gives the capture registers of the slices' outputs delay
+       stages to 40 ps after the mean, and its whole sign-off run passes setup
+       in both modes at every corner; flat setup is +25.7 ps at SS
+       (``runs/srv6_encap_build3.rst``).
    * - DR-4
      - A tie cell driving ``probe_len`` leaves the slice's Liberty without an
        arc on it, so the top never times its 900 um net. The late change would

@@ -7,32 +7,169 @@ sends 512-bit header beats to the deparser on its east edge, and is programmed
 by the control fabric over AXI4-Lite on its south edge. The ports, formats,
 registers and reset behaviour are defined in the interface specification,
 section Top level ``srv6_encap``. These notes give what chip integration must
-provide and what it receives. Figures marked as not measured are filled in from
-the signed-off layout.
+provide and what it receives.
+
+The top is being rebuilt and is not signed off. Figures that only its sign-off
+can give (the insertion delay and its tolerance, the drop and the power) are
+marked as not stated yet, and every other figure names the run that gave it.
+
+Outline and pins
+----------------
+
+The die is 195.75 by 864.00 um. The slices stand in one column in R0, with
+``u_slice_0`` at the south end and the origin of slice ``i`` at x = 4.32 um and
+y = 34.56 + 103.68 i um. Each slice is 97.20 um tall, so the channels between
+them are 6.48 um. The top's own logic
+fills the 33.48 um strip below the column. This outline has not changed since
+the RTL freeze (specification, section Outline and RTL freeze).
+
+Coordinates below are pin centres in um from the die's south-west corner. They
+were read from the top's LEF view of the rebuilt top's second route, and the
+current build's floorplan places every pin at the same position. Signal pins
+sit on the die's edge and are 0.084 by 0.024 um on M4, 0.070 by 0.032 um on M6
+and 0.024 by 0.084 um on M5. The north edge has no pins.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 48 16 24
+
+   * - Edge
+     - Pins, in order along the edge
+     - Layer
+     - Position
+   * - West
+     - for slice ``i``, south to north: ``req_list[9i]`` to ``req_list[9i+8]``,
+       ``req_ready[i]``, ``req_tag[16i]`` to ``req_tag[16i+15]``,
+       ``req_valid[i]`` (27 pins)
+     - M4 and M6 in turn, starting on M4
+     - 38.412 to 54.060 above the slice's origin
+   * - East
+     - for slice ``i``, south to north: ``hdr_count[3i]`` to
+       ``hdr_count[3i+2]``, ``hdr_data[512i]`` to ``hdr_data[512i+511]``,
+       ``hdr_last[i]``, ``hdr_tag[16i]`` to ``hdr_tag[16i+15]``,
+       ``hdr_valid[i]`` (533 pins)
+     - M4 and M6 in turn, starting on M4
+     - 1.212 to 96.060 above the slice's origin
+   * - East
+     - ``clk``, 0.400 by 0.064 um, in the channel between slices 3 and 4
+     - M6
+     - y = 446.032
+   * - South
+     - the AXI ports, west to east by channel (read address, write address,
+       write response, read data, write data), each channel's ports in name
+       order and each bus from bit 0
+     - M5
+     - x = 39.180 to 49.836
+   * - South
+     - ``axi_aresetn``, ``ctrl_phase``, ``rst_n``, ``scan_en``, ``test_mode``
+     - M5
+     - x = 97.932 to 98.316
+   * - South
+     - ``scan_in[0]`` to ``scan_in[35]``, then ``scan_out[0]`` to
+       ``scan_out[35]``
+     - M5
+     - x = 130.572 to 137.388
+   * - Over the block
+     - ``VDD`` and ``VSS`` (see Power)
+     - M9
+     - full height
+
+Every side pin lies at the height and on the layer of the slice's own pin that
+it connects to, so each slice's request and header pins span the same heights
+within the slice. Bit numbers rise from south to north on the side edges and
+from west to east on the south edge, where the pins are 0.096 um apart.
+
+.. list-table:: Side pins by slice (y in um)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Slice
+     - Origin
+     - ``req_`` pins, west edge
+     - ``hdr_`` pins, east edge
+   * - 0
+     - 34.56
+     - 72.972 to 88.620
+     - 35.772 to 130.620
+   * - 1
+     - 138.24
+     - 176.652 to 192.300
+     - 139.452 to 234.300
+   * - 2
+     - 241.92
+     - 280.332 to 295.980
+     - 243.132 to 337.980
+   * - 3
+     - 345.60
+     - 384.012 to 399.660
+     - 346.812 to 441.660
+   * - 4
+     - 449.28
+     - 487.692 to 503.340
+     - 450.492 to 545.340
+   * - 5
+     - 552.96
+     - 591.372 to 607.020
+     - 554.172 to 649.020
+   * - 6
+     - 656.64
+     - 695.052 to 710.700
+     - 657.852 to 752.700
+   * - 7
+     - 760.32
+     - 798.732 to 814.380
+     - 761.532 to 856.380
+
+.. list-table:: AXI pins on the south edge (x in um)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Channel
+     - Pins, west to east
+     - Position
+   * - Read address
+     - ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_arready``,
+       ``axi_arvalid``
+     - 39.180 to 40.716
+   * - Write address
+     - ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_awready``,
+       ``axi_awvalid``
+     - 40.812 to 42.348
+   * - Write response
+     - ``axi_bready``, ``axi_bresp[1:0]``, ``axi_bvalid``
+     - 42.444 to 42.732
+   * - Read data
+     - ``axi_rdata[31:0]``, ``axi_rready``, ``axi_rresp[1:0]``,
+       ``axi_rvalid``
+     - 42.828 to 46.188
+   * - Write data
+     - ``axi_wdata[31:0]``, ``axi_wready``, ``axi_wstrb[3:0]``,
+       ``axi_wvalid``
+     - 46.284 to 49.836
 
 Ports and timing budgets
 ------------------------
 
 Every budget is the part of the period outside the block, counted from the mean
-arrival of the clock at the block's port registers. The budgets assume the
-driver and load in the table.
+arrival of the clock at the block's port registers (see Clocks). The budgets
+assume the driver and load in the table.
 
-.. list-table::
+.. list-table:: Port budgets
    :header-rows: 1
-   :widths: 24 16 12 14 34
+   :widths: 26 12 14 14 34
 
    * - Interface
      - Edge
      - Clock
      - Outside
      - Driver and load
-   * - ``req_`` (parser)
-     - west, beside each slice
+   * - ``req_`` (parser), inputs and ``req_ready``
+     - west
      - ``clk_core``
      - 330 ps
      - ``BUFx2_ASAP7_75t_R``, 4 fF
    * - ``hdr_`` (deparser)
-     - east, beside each slice
+     - east
      - ``clk_core``
      - 375 ps
      - 10 fF
@@ -54,84 +191,130 @@ driver and load in the table.
    * - ``test_mode``, ``scan_en``
      - south
      - static
-     - 
+     -
      - held in each mode
 
 The minimum delays are 0. The block's outputs change no earlier than the mean
 clock arrival at its port registers, and the chip's inputs to the block must
 not change earlier than that either. The AXI ports are timed against
 ``clk_ctrl``, so the fabric's registers must be clocked on the same core edges
-as the block's control edges.
+as the block's control edges. In mode ``func`` the scan ports are not timed.
 
 Clocks
 ------
 
 ``clk`` carries the core clock at 1.2 GHz and, in scan shift, the shift clock at
-100 MHz. There is no other clock input and no asynchronous clock. The control
-clock is made inside the block from ``clk`` and ``ctrl_phase``, which the chip's
-clock divider drives. ``ctrl_phase`` sampled at 1 at core edge ``n`` makes core
-edge ``n+1`` a control edge, and the divider must keep the relation given in the
-interface specification, section Clocks, so that the block's control edges fall
-on the fabric's own edges. ``ctrl_phase`` must toggle whenever ``clk`` runs,
-including during both resets.
+100 MHz. There is no other clock input and no asynchronous clock. ``clk``
+enters the east edge at the column's middle, and the tree reaches every slice's
+clock pin through the same length of wire and the same number of buffers, so
+the port registers of all eight slices and of the top logic share one insertion
+delay.
 
-.. list-table:: Insertion delay (targets not stated yet)
+The block's port delays count from the mean clock arrival at its port
+registers, not from the ``clk`` pin. The tree is built to a target insertion
+delay from ``clk`` to those registers, and the parser's, deparser's and control
+fabric's clocks must reach their own registers with the same insertion delay,
+within the tolerance below. A chip clock that arrives later than the block's by
+some amount takes that amount from the setup budget of the block's inputs and
+adds it to the hold margin, and the reverse holds for the block's outputs. The
+hand-off constraints name, for each port, the register whose clock pin gives
+this reference in the routed block.
+
+.. list-table:: Insertion delay
    :header-rows: 1
    :widths: 50 25 25
 
    * - Item
      - Base revision
      - Late change
-   * - Target insertion delay from ``clk`` to the port registers, SS
-     - to be stated
-     - to be stated
-   * - Tolerance
-     - to be stated
-     - to be stated
-   * - Target insertion delay, FF
-     - to be stated
-     - to be stated
+   * - Target insertion delay from ``clk`` to the ``clk_core`` port
+       registers, SS, TT, FF
+     - 551, 448, 387 ps
+     - the base's (frozen tree)
+   * - Target insertion delay to the ``clk_ctrl`` port registers, SS, TT, FF
+     - 589, 477, 412 ps
+     - the base's (frozen tree)
+   * - Tolerance of the neighbouring clocks against the target
+     - no earlier, up to 30 ps later
+     - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 532.1, 430.8, 371.6 ps
+     - 551.2, 447.6, 386.7 ps
      - not built
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 566.5, 457.0, 393.1 ps
+     - 588.6, 477.0, 411.8 ps
      - not built
 
-The measured figures are the mean clock arrival at the port registers in the
-whole sign-off run of the rebuilt top's second route, which is not signed off
-(``runs/srv6_encap_closure.rst``). The targets are stated once the top's
-sign-off passes.
-
-The parser's, deparser's and control fabric's clocks must reach their own
-registers with the same insertion delay, within that tolerance. ``clk`` enters
-the east edge at the column's middle, and the tree reaches every slice pin
-through the same length of wire and the same number of buffers, so the port
-registers of all eight slices and of the top logic share one insertion delay.
-The late change keeps the clock tree frozen, so its figures are expected to equal
-the base's.
+The targets are the mean clock arrival at the port registers in the whole
+sign-off runs of the third build (run record Third build of the top: closure
+by class, section Whole sign-off runs), rounded to 1 ps. The tolerance follows
+from the port paths' slack in flat timing of that build. A neighbouring clock
+that is late eats into the hold margin of the block's outputs, of which the
+smallest is 35.4 ps at FF (``hdr_data``), and into the setup margin of its
+inputs (188.8 ps at SS for ``req_``, 112.7 ps for ``ctrl_phase``); 30 ps leaves
+5 ps of that. A neighbouring clock that is early eats into the hold margin of
+the inputs, and flat timing of that build already misses hold at the request
+inputs by 16.3 ps at SS (``req_tag[14]``), so it may not be early at all until
+that miss is mended. The late change keeps the clock tree frozen, so its
+targets are the base's.
 
 Inside the slice, the routed tree takes 215.8 ps at SS, 162.5 ps at TT and
 131.9 ps at FF from the slice's ``clk`` pin to the mean of its registers, with
-65 ps of skew at SS and 24 ps among its port registers (slice sign-off run,
-``runs/encap_slice_grid.rst``). These figures leave out the driver of ``clk``, as
-the slice's Liberty views do.
+65 ps of skew at SS and 24 ps among its port registers (slice sign-off run, run
+record Slice power grid over the macros, section Results). These figures leave
+out the driver of ``clk``, as the slice's Liberty views do.
+
+Control clock and ``ctrl_phase``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control clock is made inside the block from ``clk`` and ``ctrl_phase``,
+which the chip's clock divider drives. ``ctrl_phase`` is a ``clk_core`` input
+with the budget of the table above. Sampled at 1 at core edge ``n``, it makes
+core edge ``n+1`` a control edge. The divider must therefore drive it at 1
+during exactly the core cycle that ends one core edge before each edge of the
+fabric's 600 MHz clock, and at 0 during the other cycles (interface
+specification, section Clocks). The block's control edges then fall on the
+fabric's own edges. ``ctrl_phase`` must toggle whenever ``clk`` runs, including
+during both resets, because the control reset is counted in control cycles. In
+scan shift the control clock's gate passes every edge of ``clk``, whatever
+``ctrl_phase`` is.
 
 Resets
 ------
 
-Both resets are active low and synchronous. ``rst_n`` is sampled by the core
-clock and must stay low for at least 8 core cycles. ``axi_aresetn`` is sampled
-by the control clock and must stay low for at least 4 control cycles, which are
-8 core cycles. Either reset may be applied alone, or both together, at any
-time. The lengths and what each reset does are defined in the interface
-specification, section Reset.
+Both resets are active low and synchronous, and either may be applied alone or
+both together at any time. The specification derives their minimum lengths
+from the registers and handshakes that each reset must clear (specification,
+section Resets).
 
-After ``rst_n`` rises, the slices clear their tables for 256 cycles with
-``req_ready`` at 0, and requests and AXI transfers are taken about 260 cycles
-after the rise (estimate until the RTL is measured). A scan test leaves every
-table and register in an arbitrary state, so functional use after a scan test
-must begin with ``rst_n``.
+.. list-table:: Reset lengths
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Reset
+     - Sampled by
+     - Minimum length
+   * - ``rst_n``
+     - ``clk_core``
+     - 8 core cycles
+   * - ``axi_aresetn``
+     - ``clk_ctrl``
+     - 4 control cycles (8 core cycles)
+
+At power-up, ``clk`` and ``ctrl_phase`` must run before either reset is
+released, and both resets must be held for their minimum lengths counted on the
+running clocks. The control clock is defined from the first core edge that
+loads ``ctrl_phase`` into the block.
+
+When ``rst_n`` rises, the slices clear their tables for 256 cycles with
+``req_ready`` at 0. The top registers ``rst_n`` three times before each slice's
+pin register, so ``req_ready`` is 1 from the 260th core edge after the first
+edge that samples ``rst_n`` at 1, which is 217 ns. This count follows from the
+RTL's register depths and the slice's count in the interface specification,
+section Reset and table clearing. It was not measured at the top's ports. AXI
+transfers are accepted a few cycles later, once ``probe_ready`` of all eight
+slices has reached the AXI slave. A scan test leaves every table and register
+in an arbitrary state, so functional use after a scan test must begin with
+``rst_n``.
 
 Scan
 ----
@@ -156,64 +339,167 @@ flop along a chain, because the kit's scan flop has only an inverted output.
    * - 32 to 35, top logic
      - 838, 838, 838 and 835
 
-The longest chain takes 838 shift cycles, 8.38 us at 100 MHz. The flow writes
-each level's chain order to ``scan_chains.txt`` in its build folder.
+The lengths are those of the signed-off slice's build and of the top's current
+build, as their scan steps stitched them. The longest chain takes 838 shift
+cycles, 8.38 us at 100 MHz. The flow writes each level's chain order to
+``scan_chains.txt`` in its build folder.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.7 V nominal.
-Its grid runs on M7, M8 and M9 over the slices' own M1 to M6 grids, and it is
-fed from the chip's bumps above it. The static IR drop analysis takes a
-regular bump pattern as its power sources, so the chip must provide bumps of
-each rail at that pattern or denser. Within the block the drop is at most 3% of
-the supply (21 mV at 0.7 V), 1% in each slice and 2% in the top. The drop in
-the package and in the chip's grid above the bumps comes on top of that.
+Its supply pins are the top's M9 straps, five for each rail, 1.6 um wide and
+running from y = 1.071 to 862.929 um. ``VSS`` straps are centred at x = 7.075,
+47.075, 87.075, 127.075 and 167.075 um, and ``VDD`` straps 20 um east of each.
+Below M9 the top's grid has M8 straps, M7 straps over the column every 20 um,
+and M1 and M2 rails, and it joins each slice's M6 supply pins.
 
-.. list-table:: Power (not measured yet)
+The chip feeds the block from bumps directly above these straps. The top's
+static drop analysis takes the bump pattern below as its power sources, so the
+chip must provide bumps of each rail at these positions, or a denser pattern on
+the same straps.
+
+.. list-table:: Bump pattern
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Rails and layer
+     - one rail on each M9 strap, so 40 um between straps of one rail
+   * - Pitch along a strap
+     - 40 um, with ``VSS`` bumps 20 um north of the ``VDD`` rows
+   * - ``VDD`` bump centres
+     - y = 12 to 852 um in steps of 40 um, 22 on each strap, 110 in all
+   * - ``VSS`` bump centres
+     - y = 32 to 832 um in steps of 40 um, 21 on each strap, 105 in all
+   * - Pad
+     - 16 um, which the analysis feeds at five points 4 um apart along the
+       strap
+
+The pattern is generated by the top's power grid script from the placed grid
+and stands as the power sources in the top's sign-off configuration.
+
+Within the block the static drop is at most 3% of the supply, shared between
+the levels because their drops add. The drop in the package and in the chip's
+grid above the bumps comes on top of it.
+
+.. list-table:: Drop budget
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share
+     - At 0.7 V
+   * - Slice, from its M6 pins under the top's M7 straps
+     - 1%
+     - 7 mV
+   * - Top, from the bumps to the slices' M6 pins and the strip's cells
+     - 2%
+     - 14 mV
+   * - Block
+     - 3%
+     - 21 mV
+
+The slice alone, fed where the top's M7 straps cross its M6 pins, signed off at
+0.46% on each rail (run record Slice power grid over the macros, section
+Results).
+
+.. list-table:: Power figures
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Figure
-   * - Bump pattern (pitch and pad size, per rail)
-     - to be stated with the top's power configuration
    * - SRAM power in the analysis
      - 3 mW each, 264 mW for the 88 macros
    * - Block power at the workload
-     - to be stated from sign-off
+     - not stated yet, taken from the top's sign-off run
    * - Static IR drop, slice and top
-     - to be stated from sign-off
+     - not stated yet, taken from the top's sign-off run
+
+Revisions
+---------
+
+Both revisions, the base and the late change, are delivered. They differ only
+inside the slices' dictionary compare, so integration sees the same block in
+both. Software sees the difference in the dictionary's deduplication and in one
+status bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Late change
+   * - Outline, pins, grid, bumps, clock tree, scan order, top logic
+     - as above
+     - the same, frozen
+   * - Probe compare in the dictionary
+     - all 64 bits of the entry
+     - the length bit must agree, and block bits beyond a 32-bit block's
+       length are ignored
+   * - ``STATUS.length`` (bit 28)
+     - always 0
+     - 1 after an Install that hit a 48-bit entry
+   * - A 32-bit block installed again with other bits beyond its length
+     - takes a second way
+     - hits the first entry
+   * - Timing views
+     - from the base's routed top
+     - written again from the base's routed top with the late change's
+       slice views and GDS (the top's layout is not rebuilt)
+   * - Status
+     - top being rebuilt, not signed off
+     - benches, coverage and mutants pass at RTL, with no layout or sign-off
+       run yet
+
+The RTL results of the late change are in the document Late change at the RTL,
+model and bench level, section Results.
 
 Hand-off views
 --------------
 
-Both revisions, the base and the late change, are delivered. The Makefile
-builds every view from the signed-off databases.
+``make -f flow/top.mk handoff HANDOFF_REVISION=base`` writes one revision's
+views to ``build/handoff/base/``, taken from the top's final database, and
+another value of ``HANDOFF_REVISION`` names the folder of another revision.
+The target has not yet been run on a signed-off top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the top with its slices, one for each revision
-   * - LEF
-     - the top's abstract, with pins and the supply pins on M9. Every occupied
-       layer is obstructed over the whole block, except within 0.3 um of each
-       signal pin, where the block's own shapes are drawn, so that a router can
-       reach the pin without touching them
-   * - Liberty
-     - the top's timing model for each sign-off corner (slow and fast), each
-       written with that corner alone loaded and from an SDC without a driving
-       cell on ``clk``, so that no arc carries the clock driver's delay
-   * - Netlist
-     - the final Verilog of the top and of the slice
-   * - SPEF
-     - parasitics of the top and of the slice, for each corner
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
+   * - ``srv6_encap.gds``
+     - the top with its slices
+   * - ``srv6_encap.lef``
+     - the top's abstract, with the signal pins above and the supply pins on
+       M9. Every occupied layer, M1 to M9, is obstructed over the whole
+       block, except within 0.3 um of each signal pin, where the block's own
+       shapes are drawn, so that a router can reach the pin without touching
+       them. The part of a pin's own wire inside that window is drawn as part
+       of the pin
+   * - ``srv6_encap_slow.lib``, ``srv6_encap_typical.lib``,
+       ``srv6_encap_fast.lib``
+     - the top's timing model for SS, TT and FF, each written with that corner
+       alone loaded and from constraints without a driving cell on ``clk``, so
+       that no arc carries the clock driver's delay
+   * - ``srv6_encap.v``
+     - the top's final netlist, in which the slices are instances of
+       ``encap_slice``
+   * - ``srv6_encap.slow.spef``, ``srv6_encap.typical.spef``,
+       ``srv6_encap.fast.spef``
+     - the top's parasitics. The kit's extraction rules have one corner, so
+       the three files are the same extraction under each corner's name
+   * - ``srv6_encap.func.sdc``, ``srv6_encap.shift.sdc``
+     - the constraints of each mode, written by the timer from the routed
+       block with propagated clocks. Every port delay carries its reference
+       register's clock pin, so the files need none of the project's own Tcl
+   * - ``MANIFEST.txt``
+     - the revision, the commit the views came from (marked when the checkout
+       had uncommitted changes), and each file's size and SHA-256
 
 Figures in the Liberty views that rest on the SRAMs' timing are estimates,
 because the SRAMs have a typical view only and carry a 10% derate at every
@@ -222,10 +508,10 @@ corner.
 Open items
 ----------
 
-- The outline (die width and height) is not final. It is measured at the first
-  placed top and fixed at RTL freeze.
-- The RTL is not frozen, and the number of expander lanes, planned at 4, is
-  chosen at the first synthesis.
-- The insertion delay, its tolerance, the bump pattern, the chain lengths and
-  the power figures above are not measured yet.
-- No sign-off run has been made yet, so neither revision is signed off.
+- The top is being rebuilt after its second route missed sign-off on setup,
+  shift-mode hold, slew, routing, DRC, LVS and drop (run records Top rebuilt:
+  slice abstract, column jogs and useful skew, and Third build of the top:
+  closure by class). Neither revision is signed off.
+- The insertion-delay targets, their tolerance, the block's power and its
+  drop are taken from the rebuilt top's sign-off run.
+- The late change's layout, its top build and its sign-off have not been run.

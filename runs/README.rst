@@ -91,3 +91,39 @@ standard-cell area without taps and fill.
      - 0
      - router 7, deck 39 at slice edges
      - 3,821
+   * - Top, third build, global route (estimate with raised M2, M3, M7 resistance)
+     - ``srv6_encap_build3.rst``
+     - global route
+     - -1.6
+     - 0
+     - +3.1 (FF)
+     - 0
+     - not routed
+     - not recorded
+   * - Top, third build, ECO A, whole sign-off run
+     - ``srv6_encap_build3.rst``
+     - GDS, sign-off not passed
+     - +22.7
+     - 0
+     - -2.8 (FF, shift)
+     - 0
+     - router 2 (sign-off 5), deck 6 V5 at slice edges
+     - 3,827
+   * - Top, third build, ECO B, whole sign-off run
+     - ``srv6_encap_build3.rst``
+     - GDS, sign-off not passed
+     - +22.7
+     - 0
+     - -2.8 (FF, shift)
+     - 0
+     - router 0 (sign-off 1)
+     - 3,828
+   * - Late change, slice layout stage, first sign-off run
+     - ``late_change_layout.rst``
+     - GDS, sign-off failed (route stopped)
+     - +9.9
+     - 0
+     - +3.1 (FF)
+     - not recorded
+     - router 1,381
+     - not recorded

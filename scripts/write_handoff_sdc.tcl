@@ -13,5 +13,16 @@ foreach scene [dict keys $corners] {
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(HANDOFF_SDC)
+write_sdc -no_timestamp $::env(HANDOFF_SDC).body
+
+# The requirement on the neighbouring clocks, ahead of the constraints
+set file [open $::env(HANDOFF_SDC) w]
+puts $file "# srv6_encap, mode $mode, written from the routed top with every reference pin resolved."
+puts $file "# Port delays count from the mean clock arrival at the block's port registers. The"
+puts $file "# parser's, deparser's and control fabric's clocks must reach their own registers at"
+puts $file "# the same insertion delay from the chip's clock root: 551 / 448 / 387 ps at SS / TT / FF"
+puts $file "# for clk_core (589 / 477 / 412 ps for clk_ctrl), up to 30 ps later and not earlier."
+puts $file [read_file $::env(HANDOFF_SDC).body]
+close $file
+file delete $::env(HANDOFF_SDC).body
 puts "hand-off constraints of mode $mode: $::env(HANDOFF_SDC)"

@@ -23,21 +23,21 @@ the expander and beat registers in the east region.
 The slice partition is signed off: it goes from RTL to GDS and views with
 `make all`, and its whole sign-off run gives SIGNOFF PASS, recorded in
 `runs/signoff.csv`. The top, eight slices of eleven SRAMs in one column, goes to
-GDS and its views with `make -f flow/top.mk top`. It is not signed off. Its first
-routed build missed setup by 345.5 ps, broke slew limits and showed shorts where
-top wires met the slices' edges (`runs/srv6_encap_route.rst`). The rebuilt top,
-with a new slice abstract, repeaters on long column jogs and useful skew on the
-column's launch registers, was routed twice (`runs/srv6_encap_closure.rst`). Its
-second route has 7 router violations, and its whole sign-off run, made on that
-route without the ECO step's fixes, misses setup by 63.9 ps on one slice output
-path, hold in mode shift by 66.3 ps at the AXI inputs, and the slew, IR-drop, DRC
-and LVS bars at the slices' pin windows and clock roots, each listed in
-`signoff/pending`. The ECO step's fixes reach +12.3 ps of setup on the route's
-parasitics, but the detailed router takes up the whole top again after them, so
-the step now makes them on the global-route database and routes the top again.
-A trial of that form converged to 13 router violations, but left the fixes' 13
-new nets unrouted; the committed step, which mends that, has not been run. The
-RTL is frozen at revision 9dfa125.
+GDS and its views with `make top`. It is not signed off yet. Its third build
+(`runs/srv6_encap_build3.rst`) fixed each class of miss of the second at its
+cause: setup now passes in every mode and corner, LVS is clean, the router leaves
+no violation after the ECO step, and the ECO step routes only the nets that it
+touches. The misses that remain are listed in `signoff/pending` with their
+figures: two hold endpoints by 1.9 ps and 2.8 ps, slews on the first jog
+repeaters of port 0, V5 spacing markers at the slices' east pin windows, the
+static drop on VSS at the column launch trees' roots, and the flat timing's hold
+at the request inputs.
+
+The late change (ECO revision) exists as a patch in `eco/` with its model and
+bench changes, which pass at RTL, and as a scripted layout stage on the base's
+routed slice with its own sign-off configurations. Its layout stage's route did
+not converge (749 router violations after nine iterations), so the revision is
+not signed off. The RTL is frozen at revision 9dfa125.
 
 ## Targets and results
 
