@@ -44,12 +44,12 @@ not signed off. The RTL is frozen at revision 9dfa125.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | rebuilt top, second route, sign-off: setup -63.9 ps (SS), hold +3.9 ps (FF) in mode func, hold -66.3 ps (SS) in mode shift (misses, listed); on global routes: setup +33.8 ps, hold +3.8 ps | `runs/srv6_encap_closure.rst` |
-| Top clock | one insertion delay for all port registers | rebuilt top, sign-off: port registers at 532.1 ps mean at SS (430.8 TT, 371.6 FF) on `clk_core` and 566.5 ps on `clk_ctrl`, port skew 5.2 and 3.7 ps, clock-pin slew 26.2 ps at TT | `runs/srv6_encap_closure.rst` |
+| Core clock, top | as above, slices by their routed views | third build, ECO B, whole sign-off run (commit 7b33191): setup +22.7 ps (SS), hold +4.3 ps (FF) in mode func; hold -2.8 ps (FF) at one scan input in mode shift (miss, listed). Flat timing: setup +25.7 ps, hold -16.3 ps (SS) at the request inputs (miss, listed) | `runs/srv6_encap_build3.rst` |
+| Top clock | one insertion delay for all port registers, stated for chip integration | third build, sign-off: port registers at 551.2 ps mean at SS (447.6 TT, 386.7 FF) on `clk_core` and 588.6 ps on `clk_ctrl`, port skew 2.7 and 5.7 ps, clock-pin slew 27.1 ps at TT; target 551 / 448 / 387 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build3.rst`, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
 | Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,587 in the rebuilt top with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_closure.rst` |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,614 in the third build with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_build3.rst` |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.9% | `runs/encap_slice_grid.rst` |
 | Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | `runs/encap_slice_route.rst` |
@@ -58,8 +58,8 @@ not signed off. The RTL is frozen at revision 9dfa125.
 | SLVT share | at most 25% of cells | 0% | `scripts/check_slvt.tcl` |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 and clean | sign-off, `runs/encap_slice_grid.rst` |
 | Slice power | 3 mW per SRAM for analysis | 75.8 mW on the workload (estimate, typical-only SRAM views) | sign-off |
-| Static IR drop | 1% slice, 2% top | slice 0.46%; rebuilt top 2.71% on VSS and 2.18% on VDD at the launch registers' clock roots (miss, listed; estimate, see the run) | sign-off, `runs/encap_slice_grid.rst`, `runs/srv6_encap_closure.rst` |
-| Sign-off | SIGNOFF PASS at both levels, both revisions | slice SIGNOFF PASS; rebuilt top's whole run not signed off (slack, electrical, routing, ir, drc, lvs listed); late change not started | `runs/signoff.csv`, `runs/srv6_encap_closure.rst` |
+| Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; third build 5.32% on VSS and 4.81% on VDD with each slice's power from its own run, 2.11% on VSS with the slices' Liberty power alone (misses, listed); summed 5.78% | sign-off, `scripts/check_ir_sum.py`, `runs/srv6_encap_build3.rst` |
+| Sign-off | SIGNOFF PASS at both levels, both revisions | slice SIGNOFF PASS; top's third build not signed off (slack, electrical, routing, ir, drc listed; LVS clean); late change's slice not signed off (route not converged), its top not run | `runs/signoff.csv`, `runs/srv6_encap_build3.rst`, `runs/late_change_layout.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
