@@ -238,15 +238,16 @@ this reference in the routed block.
      - no earlier, up to 30 ps later
      - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 551.2, 447.6, 386.7 ps
+     - 551.1, 447.5, 386.6 ps
      - not built
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 588.6, 477.0, 411.8 ps
+     - 588.5, 476.9, 411.7 ps
      - not built
 
 The targets are the mean clock arrival at the port registers in the whole
-sign-off runs of the third build (run record Third build of the top: closure
-by class, section Whole sign-off runs), rounded to 1 ps. The tolerance follows
+sign-off run of the third build after its second ECO run (run record Third
+build of the top: closure by class, section Whole sign-off runs), rounded to
+1 ps. The tolerance follows
 from the port paths' slack in flat timing of that build. A neighbouring clock
 that is late eats into the hold margin of the block's outputs, of which the
 smallest is 35.4 ps at FF (``hdr_data``), and into the setup margin of its

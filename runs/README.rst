@@ -112,11 +112,11 @@ standard-cell area without taps and fill.
    * - Top, third build, ECO B, whole sign-off run
      - ``srv6_encap_build3.rst``
      - GDS, sign-off not passed
-     - +22.7
+     - +22.8
      - 0
      - -2.8 (FF, shift)
      - 0
-     - router 0 (sign-off 1)
+     - router 0 (sign-off 1), deck 6 V5 at slice edges
      - 3,828
    * - Late change, slice layout stage, first sign-off run
      - ``late_change_layout.rst``

@@ -356,21 +356,39 @@ each slice's power.
    * - lvs
      - 3 shorts
      - clean
-     - see below
+     - clean
    * - drc
      - 39 markers
      - 6 V5 spacing markers
-     - see below
+     - 6 V5 spacing markers at x = 189.11 um
+   * - levels
+     - slice not judged
+     - slice not judged
+     - passes (the slice's own run passes)
    * - ir, VSS and VDD
      - 2.71%, 2.18%
      - 2.11%, under 2% (slices by Liberty)
      - 5.32%, 4.81% (slices by their own run)
 
+Run B ends::
+
+    SIGNOFF FAIL srv6_encap (not signed off): 22 passed; failed: lvs, levels; open: routing, ir, drc, slack, electrical, record
+
+lvs and levels failed only because their rows in ``signoff/pending`` had
+nothing left under them; both rows are removed. Setup reads +22.8 ps at SS, hold
++4.3 ps at FF and +5.8 ps at SS in mode func, and -2.8 ps at FF in mode shift at
+one endpoint (``scan_in[32]`` to ``u_install_engine.usids[34]``), which the ECO
+step does not repair since its session reads mode func alone.
+
 The drop in run B is the first analysis with the slices' real power (75.8 mW
 each, from the slice's own run): 37.2 mV on VSS at the middle of slice 4. The
 top's grid and bump pattern were sized against the slices' Liberty power, which
 the tool notes is only what the views state, so they are not enough. The summed
-drop of our own check is then 0.46% + 5.32% = 5.78% on VSS, over its 3%.
+drop of our own check is then 0.46% + 5.32% = 5.78% on VSS and 5.27% on VDD,
+over its 3%::
+
+    summed drop on VSS: slice 0.46% + top 5.32% = 5.78%, over 3%
+    FAIL summed drop
 
 Flat timing
 -----------

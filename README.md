@@ -28,10 +28,12 @@ GDS and its views with `make top`. It is not signed off yet. Its third build
 cause: setup now passes in every mode and corner, LVS is clean, the router leaves
 no violation after the ECO step, and the ECO step routes only the nets that it
 touches. The misses that remain are listed in `signoff/pending` with their
-figures: two hold endpoints by 1.9 ps and 2.8 ps, slews on the first jog
-repeaters of port 0, V5 spacing markers at the slices' east pin windows, the
-static drop on VSS at the column launch trees' roots, and the flat timing's hold
-at the request inputs.
+figures: hold in mode shift at one scan input by 2.8 ps, two slews in the strip
+logic, one corner spacing fault, six V5 spacing markers at the slices' east pin
+windows, and the static drop, which is 5.32% with each slice's own power against
+the top's 2%. Among our own checks, flat hold at the request inputs (-16.3 ps at
+SS), the summed drop and the comparison of the top's Liberty with flat timing
+(no arcs for the AXI ports) fail.
 
 The late change (ECO revision) exists as a patch in `eco/` with its model and
 bench changes, which pass at RTL, and as a scripted layout stage on the base's
@@ -44,8 +46,8 @@ not signed off. The RTL is frozen at revision 9dfa125.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | third build, ECO B, whole sign-off run (commit 7b33191): setup +22.7 ps (SS), hold +4.3 ps (FF) in mode func; hold -2.8 ps (FF) at one scan input in mode shift (miss, listed). Flat timing: setup +25.7 ps, hold -16.3 ps (SS) at the request inputs (miss, listed) | `runs/srv6_encap_build3.rst` |
-| Top clock | one insertion delay for all port registers, stated for chip integration | third build, sign-off: port registers at 551.2 ps mean at SS (447.6 TT, 386.7 FF) on `clk_core` and 588.6 ps on `clk_ctrl`, port skew 2.7 and 5.7 ps, clock-pin slew 27.1 ps at TT; target 551 / 448 / 387 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build3.rst`, `doc/integration.rst` |
+| Core clock, top | as above, slices by their routed views | third build, ECO B, whole sign-off run (commit 7b33191): setup +22.8 ps (SS), hold +4.3 ps (FF) and +5.8 ps (SS) in mode func; hold -2.8 ps (FF) at one scan input in mode shift (miss, listed). Flat timing: setup +25.7 ps, hold -16.3 ps (SS) at the request inputs (miss, listed) | `runs/srv6_encap_build3.rst` |
+| Top clock | one insertion delay for all port registers, stated for chip integration | third build, sign-off: port registers at 551.1 ps mean at SS (447.5 TT, 386.6 FF) on `clk_core` and 588.5 ps on `clk_ctrl`, port skew 2.7 and 5.7 ps, clock-pin slew 27.1 ps at TT; target 551 / 448 / 387 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build3.rst`, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
 | Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
