@@ -9,9 +9,9 @@ registers and reset behaviour are defined in the interface specification,
 section Top level ``srv6_encap``. These notes give what chip integration must
 provide and what it receives.
 
-The top is being rebuilt and is not signed off. Figures that only its sign-off
-can give (the insertion delay and its tolerance, the drop and the power) are
-marked as not stated yet, and every other figure names the run that gave it.
+The top is not signed off yet. The figures below come from the whole sign-off
+run of its third build (run record Third build of the top: closure by class),
+and each names its run.
 
 Outline and pins
 ----------------
@@ -415,9 +415,14 @@ Results).
    * - SRAM power in the analysis
      - 3 mW each, 264 mW for the 88 macros
    * - Block power at the workload
-     - not stated yet, taken from the top's sign-off run
-   * - Static IR drop, slice and top
-     - not stated yet, taken from the top's sign-off run
+     - 616.2 mW (estimate: the SRAMs have typical views only), with each slice
+       at the 75.8 mW of its own sign-off run
+   * - Static IR drop, slice
+     - 0.46% on each rail, within 1%
+   * - Static IR drop, top
+     - 5.32% on VSS and 4.81% on VDD at the slices' middles, over the 2%
+       budget; the top's grid and bump pattern are to be sized again for the
+       slices' power
 
 Revisions
 ---------
@@ -509,10 +514,17 @@ corner.
 Open items
 ----------
 
-- The top is being rebuilt after its second route missed sign-off on setup,
-  shift-mode hold, slew, routing, DRC, LVS and drop (run records Top rebuilt:
-  slice abstract, column jogs and useful skew, and Third build of the top:
-  closure by class). Neither revision is signed off.
-- The insertion-delay targets, their tolerance, the block's power and its
-  drop are taken from the rebuilt top's sign-off run.
-- The late change's layout, its top build and its sign-off have not been run.
+- The top is not signed off. Its third build misses hold in mode shift at one
+  scan input by 2.8 ps, has two slews over the limit, one spacing fault, six V5
+  markers at the slices' east pin windows, and a static drop of 5.32% against
+  2% once the slices' own power is counted. Flat timing misses hold at the
+  request inputs by up to 16.3 ps at SS, so the neighbouring clocks may not be
+  early (section Clocks).
+- The top's Liberty views carry no arcs for the AXI ports, which are timed on
+  ``clk_ctrl``, a clock generated inside the block, and read hold at the
+  request inputs up to 62.9 ps better than flat timing. Until that is mended,
+  chip integration times these ports from the hand-off SDC on the block's
+  netlist and SPEF.
+- The late change's layout stage did not converge in routing, so its slice is
+  not signed off and its top sign-off has not been run (run record Late change:
+  layout stage on the base's routed slice).

@@ -424,18 +424,18 @@ Stage times
 From ``build/srv6_encap/logs/times.txt`` (wall time and peak memory), with 8
 threads but for the route:
 
-=========================  ===========  ===========
-Stage                      time         peak memory
-=========================  ===========  ===========
-slice views, 3 corners     40 s         0.6 GB
-floorplan and grid         66 s         0.9 GB
-placement                  14.4 min     2.9 GB
-clock tree and hold        3.3 min      1.5 GB
-global route and repair    13.7 min     2.9 GB
-detailed route, 12 threads 109.5 min    16.1 GB
-ECO step (B)               13.4 min     8.5 GB
-fill, GDS, report, views   3.6 min      2.0 GB
-=========================  ===========  ===========
+============================  ===========  ===========
+Stage                         time         peak memory
+============================  ===========  ===========
+slice views, 3 corners        40 s         0.6 GB
+floorplan and grid            66 s         0.9 GB
+placement                     14.4 min     2.9 GB
+clock tree and hold           3.2 min      1.5 GB
+global route and repair       13.7 min     2.9 GB
+detailed route, 12 threads    109.5 min    16.1 GB
+ECO step (B)                  13.4 min     8.5 GB
+fill, GDS, report, views      3.9 min      2.0 GB
+============================  ===========  ===========
 
 The top takes about 2 h 40 min from the slice's views to its views, two thirds of
 it in the detailed route's first two iterations. The slice takes about 40
