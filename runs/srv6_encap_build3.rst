@@ -437,7 +437,7 @@ ECO step (B)                  13.4 min     8.5 GB
 fill, GDS, report, views      3.9 min      2.0 GB
 ============================  ===========  ===========
 
-The top takes about 2 h 40 min from the slice's views to its views, two thirds of
+The top takes about 2 h 40 min from the slice's views to its views, more than half of
 it in the detailed route's first two iterations. The slice takes about 40
 minutes, and each sign-off run 25 to 30 minutes at the top (most of it DRC) and
 about 15 at the slice. ``make signoff`` for both levels of the base is then
