@@ -206,7 +206,7 @@ of a 48-bit hit sees the length bit early.
 Results
 -------
 
-All runs below were made with ``ECO_OUT=/var/cache/srv6_encap/eco_rtl`` and
+All runs below were made with ``ECO_OUT`` set to a build folder of their own and
 ``-j 4``. The first five rows are one run of ``make -f eco/eco.mk eco-rtl``.
 
 .. list-table::

@@ -272,7 +272,7 @@ And without it, in the configuration as committed::
 Both runs were made with the command below, the second with the output folder
 ``signoff_final``::
 
-    signoff run signoff/srv6_encap.toml --only bench,coverage,mutants -j 4 --out /var/cache/srv6_encap/tb_counter/signoff
+    signoff run signoff/srv6_encap.toml --only bench,coverage,mutants -j 4 --out build/tb_counter/signoff
 
 The unit bench was run on the RTL only. The faults were put in by hand at module
 level, and the command's own mutants of the flattened top were not simulated
