@@ -349,11 +349,12 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.7 V nominal.
-Its supply pins are the top's M9 straps, five for each rail, 1.6 um wide and
-running from y = 1.071 to 862.929 um. ``VSS`` straps are centred at x = 7.075,
-47.075, 87.075, 127.075 and 167.075 um, and ``VDD`` straps 20 um east of each.
-Below M9 the top's grid has M8 straps, M7 straps over the column every 20 um,
-and M1 and M2 rails, and it joins each slice's M6 supply pins.
+Its supply pins are the top's M9 straps, five for each rail, 1.8 um wide and
+running the die's height. ``VSS`` straps are centred at x = 6.975, 46.975,
+86.975, 126.975 and 166.975 um, and ``VDD`` straps 20 um east of each. Below M9
+the top's grid has M8 straps 1.8 um wide with one of each rail every 10 um, M7
+straps over the column every 20 um, and M1 and M2 rails, and it joins each
+slice's M6 supply pins.
 
 The chip feeds the block from bumps directly above these straps. The top's
 static drop analysis takes the bump pattern below as its power sources, so the

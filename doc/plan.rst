@@ -751,6 +751,16 @@ the slices' Liberty views, which leave out the paths inside a slice, so the
 project's own flat timing across the hierarchy checks the paths that cross a
 slice's edge.
 
+The slices' views read hold at their inputs better than flat timing does. On the
+third build of the top, flat timing found -16.3 ps of hold at SS from
+``req_tag[14]`` into slice 0, where sign-off with the views found +5.8 ps, so
+the views read 22 ps better there. Flat hold also missed by 7.5 ps at FF. The
+top's hold repair therefore keeps a margin of 30 ps at every slice input, as a
+hold uncertainty of 38 ps on the slices' clock pins in place of the SDC's 8 ps,
+in both modes. That is the largest difference found, with 8 ps to spare. The
+slice itself is not changed. Setup at the request inputs had 195 ps to spare at
+SS, so the delay that the margin adds costs no setup.
+
 Power
 -----
 
@@ -778,6 +788,15 @@ pitch the review found about 8.7 mV along the pins, more than the slice's 7 mV.
 At 20 um the drop falls to a quarter, about 2.2 mV, which leaves about 4.8 mV
 for the rest of the slice's grid (estimate). The slice's sources and the top's
 M7 straps use the same positions, so both analyses describe one grid.
+
+The top's analysis puts each slice's current on the middle of each of its
+supply pin shapes. The slice's abstract therefore cuts each M6 supply stripe
+into one piece for each feed point, so that the top feeds the slice where its
+own analysis assumes. With whole stripes, the slice's 75.8 mW entered each
+stripe at the slice's middle and reached the nearest M7 crossing through 3 um
+of M6, and the top's analysis read 5.3%, most of it in the slices' own pins.
+The top's M8 and M9 straps carry no signal and are 1.8 um wide, and M8 has a
+strap of each rail every 10 um.
 
 Cell flavors
 ------------

@@ -15,6 +15,7 @@ TOP_SYNTH_SCRIPT ?= flow/scripts/synth.tcl
 SLICE_DB ?= build/encap_slice/final.odb
 SLICE_SPEF ?= build/encap_slice/final.spef
 SLICE_GDS ?= build/encap_slice/final.gds
+SLICE_FEED ?= build/encap_slice/reports/power_sources.toml
 SLICE_COPY := $(TOP_OUT)/slice
 SLICE_VIEWS := build/encap_slice/views
 SLICE_LIBS := $(foreach corner,slow fast typical,$(SLICE_VIEWS)/encap_slice_$(corner).lib)
@@ -34,7 +35,7 @@ FORCE:
 TOP_RTL := designs/$(TOP).json $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 TOP_COMMON := flow/settings.tcl flow/top_settings.tcl flow/scripts/load.tcl
 top_synth_inputs := $(TOP_RTL) $(TOP_SYNTH_SCRIPT)
-slice_copy_inputs := $(SLICE_DB) $(SLICE_SPEF) $(SLICE_GDS)
+slice_copy_inputs := $(SLICE_DB) $(SLICE_SPEF) $(SLICE_GDS) $(SLICE_FEED)
 slice_views_inputs := flow/settings.tcl flow/scripts/load.tcl flow/scripts/abstract.tcl constraints/encap_slice.func.sdc
 top_floorplan_inputs := $(TOP_COMMON) flow/scripts/top_floorplan.tcl $(SLICE_VIEWS)/encap_slice.lef
 top_pdn_inputs := $(TOP_COMMON) flow/scripts/top_pdn.tcl
@@ -42,7 +43,8 @@ top_place_inputs := $(TOP_COMMON) flow/scripts/top_place.tcl constraints/$(TOP).
 top_cts_inputs := $(TOP_COMMON) flow/scripts/top_cts.tcl flow/scripts/top_hold.tcl constraints/$(TOP).shift.sdc constraints/$(TOP).func.sdc $(SLICE_LIBS) $(SLICE_VIEWS)/encap_slice_slow.insertion
 top_grt_inputs := $(TOP_COMMON) flow/scripts/top_grt.tcl constraints/$(TOP).func.sdc
 top_route_inputs := $(TOP_COMMON) flow/scripts/top_route.tcl
-top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco.tcl constraints/$(TOP).func.sdc
+top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_shift.tcl \
+  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 top_final_inputs := $(TOP_COMMON) flow/scripts/fill.tcl
 top_gds_inputs := flow/settings.tcl flow/top_settings.tcl flow/scripts/stream.sh $(SLICE_VIEWS)/encap_slice.gds
 top_final_report_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/final_report.tcl constraints/$(TOP).func.sdc
@@ -75,14 +77,17 @@ $(SLICE_COPY)/encap_slice.odb: $(TOP_OUT)/slice_copy.sha256
 	cp $(SLICE_DB) $@
 	cp $(SLICE_SPEF) $(SLICE_COPY)/encap_slice.spef
 	cp $(SLICE_GDS) $(SLICE_COPY)/encap_slice.gds
+	cp $(SLICE_FEED) $(SLICE_COPY)/power_sources.toml
 
 # Slice views: LEF, and Liberty in one session a corner, with the slice's netlist and
-# its estimated parasitics for flat timing
+# its estimated parasitics for flat timing. The LEF's supply stripes are cut at the
+# feed points of the slice's own drop analysis.
 slice-views: $(SLICE_VIEWS)/encap_slice.lef
 $(SLICE_VIEWS)/encap_slice.lef: $(SLICE_COPY)/encap_slice.odb $(TOP_OUT)/slice_views.sha256
 	@mkdir -p $(SLICE_VIEWS)
 	for corner in slow fast typical; do \
 	  $(call top_run,CORNER=$$corner OUT=$(SLICE_COPY) VIEW_DB=$< VIEW_SPEF=$(SLICE_COPY)/encap_slice.spef VIEWS=$(SLICE_VIEWS) PARASITICS=$(SLICE_COPY) \
+	    SUPPLY_FEED_POINTS=$(SLICE_COPY)/power_sources.toml \
 	    $(TOP_OPENROAD) flow/scripts/abstract.tcl,1_views_$$corner); \
 	done
 	cp $(SLICE_COPY)/encap_slice.gds $(SLICE_COPY)/encap_slice.spef $(SLICE_VIEWS)/
@@ -122,10 +127,12 @@ top-route: $(TOP_OUT)/5_2_route.odb
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/top_route.sha256
 	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_route.tcl,5_2_route)
 
-# Last timing fixes on the routed database, on its extracted parasitics
+# Last timing fixes on the routed database, on its extracted parasitics. Hold in
+# mode shift is timed in a session of its own and mended with mode func's.
 top-eco: $(TOP_OUT)/5_3_eco.odb
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/top_eco.sha256
 	$(call top_run,$(TOP_ENV) EXTRACT_ODB=$(TOP_OUT)/5_2_route.odb EXTRACT_SPEF=$(TOP_OUT)/5_2_route.spef $(TOP_OPENROAD) flow/scripts/extract.tcl,5_3_extract)
+	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_eco_shift.tcl,5_3_eco_shift)
 	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_eco.tcl,5_3_eco)
 
 # Fill, GDS with the slice's own GDS, and the final figures

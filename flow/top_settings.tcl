@@ -79,15 +79,19 @@ set clock_pin_size {0.4 0.064}
 # Power grid: rails on M1 and M2, and M7, M8 and M9 over the whole die.
 # M7 straps cross each slice at x = 10 um and every 20 um after it, as the slice's
 # own drop analysis assumes. VDD and VSS of a pair straddle that position.
-# On M8 and M9 the two rails alternate at half their pitch.
+# On M8 and M9 the two rails alternate at half their pitch. M8 and M9 carry no
+# signal, so their straps are 1.8 um wide (the kit allows 2.0, and asks for two cuts
+# above 1.805), and M8 has a strap of each rail every 10 um. With each slice's 75.8 mW
+# fed at its feed points, the static drop was 1.63% on VSS with M8 every 20 um and
+# 1.6 um straps, and 0.64% with these (trial grids on the third build's floorplan).
 set supply_pin_layer M9
 set m7_width 0.544
 set m7_spacing 0.4
 set m7_pitch 20.0
 set m7_first_crossing 10.0
-set m8_width 1.6
-set m8_pitch 20.0
-set m9_width 1.6
+set m8_width 1.8
+set m8_pitch 10.0
+set m9_width 1.8
 set m9_pitch 40.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -152,6 +156,24 @@ set link_cluster_gap 10.0
 proc flow_exceptions {} {
   set_false_path -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
   set_false_path -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+  slice_hold_margin
+}
+
+# Hold margin at the slices' inputs. Flat timing of the third build, with the
+# slices' netlists and parasitics, read hold at the request inputs 22 ps worse at SS
+# than the top's timing with the slices' views (-16.3 ps flat, +5.8 ps in sign-off,
+# req_tag[14] into slice 0), and missed by 7.5 ps at FF. The repair steps see 30 ps more
+# hold at every slice pin, as a clock uncertainty on the slices' clock pins in place
+# of the SDC's 8 ps. Setup at these pins had 195 ps to spare at SS.
+set slice_hold_uncertainty 38.0
+proc slice_hold_margin {} {
+  set clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_master} {
+      lappend clock_pins [get_pins [get_name [get_cells [$inst getName]]]/$::slice_clock_pin]
+    }
+  }
+  set_clock_uncertainty -hold $::slice_hold_uncertainty $clock_pins
 }
 
 # Placement

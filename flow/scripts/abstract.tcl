@@ -107,6 +107,7 @@ if {$corner eq "typical"} {
   set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   set window [expr {round($pin_window * $units)}]
   set windows {}
+  set layer_windows [dict create]
   set pins [dict create]
   set openings [dict create]
   foreach bterm [$block getBTerms] {
@@ -121,8 +122,10 @@ if {$corner eq "typical"} {
         dict lappend pins [$layer getName] [list $x0 $y0 $x1 $y1 [$bterm getName]]
         dict lappend openings [$layer getName] [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
           [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
-        lappend windows [list [expr {max($x0 - $window, [$die xMin])}] [expr {max($y0 - $window, [$die yMin])}] \
+        set pin_window_rect [list [expr {max($x0 - $window, [$die xMin])}] [expr {max($y0 - $window, [$die yMin])}] \
           [expr {min($x1 + $window, [$die xMax])}] [expr {min($y1 + $window, [$die yMax])}]]
+        lappend windows $pin_window_rect
+        dict lappend layer_windows [$layer getName] $pin_window_rect
       }
     }
   }
@@ -204,6 +207,29 @@ if {$corner eq "typical"} {
   close $file
   file delete $shapes_lef
 
+  # Cuts below each pin's layer are closed inside its window. The block's own via
+  # under a pin is in no view, and a top via beside it broke the cut spacing
+  # (V5.S.1-2-3 at the east windows). A cut stays open over pins of the layer below
+  # it, where a top via may land.
+  set cut_obstructions [dict create]
+  dict for {pin_layer_name rects} $layer_windows {
+    set cut_layer [[[ord::get_db_tech] findLayer $pin_layer_name] getLowerLayer]
+    while {$cut_layer ne "NULL" && [$cut_layer getType] eq "CUT"} {
+      set landing_layer [$cut_layer getLowerLayer]
+      if {$landing_layer eq "NULL"} {
+        break
+      }
+      set landings {}
+      if {[dict exists $pins [$landing_layer getName]]} {
+        foreach pin [dict get $pins [$landing_layer getName]] {
+          lappend landings [lrange $pin 0 3]
+        }
+      }
+      dict lappend cut_obstructions [$cut_layer getName] {*}[subtract $rects $landings]
+      set cut_layer [$landing_layer getLowerLayer]
+    }
+  }
+
   set file [open $views_dir/$design.lef]
   set lines [split [read $file] \n]
   close $file
@@ -214,9 +240,50 @@ if {$corner eq "typical"} {
   set edited {}
   set obstruction_count 0
   set own_wire_count 0
+  # Supply pins cut into one piece for each feed point of the block's own drop
+  # analysis. The top's analysis puts a block's current on the middle of each pin
+  # shape, and with whole stripes it took each slice's 76 mW through 3 um of M6 to
+  # the nearest crossing of the top's straps, all at the slice's middle (5.3% there,
+  # against 1.6% with the current at the feed points).
+  set feed_x [dict create]
+  if {[info exists ::env(SUPPLY_FEED_POINTS)]} {
+    set file [open $::env(SUPPLY_FEED_POINTS)]
+    set net_name ""
+    while {[gets $file line] >= 0} {
+      regexp {^sources\.(\S+)\s*=} $line -> net_name
+      foreach {point x} [regexp -all -inline {\["\w+",\s*([-\d.]+),\s*[-\d.]+\]} $line] {
+        dict set feed_x $net_name $x 1
+      }
+    }
+    close $file
+    if {[dict size $feed_x] == 0} {
+      error "abstract: no feed points in $::env(SUPPLY_FEED_POINTS)"
+    }
+  }
+  set split_count 0
+
   set pin_name ""
   foreach line $lines {
     if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name]} {
+    } elseif {$pin_name ne "" && [dict exists $feed_x $pin_name] \
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] \
+        && $x1 - $x0 > $y1 - $y0} {
+
+      # Supply stripe in pieces around the feed points
+      set feeds [lsort -real [dict keys [dict get $feed_x $pin_name]]]
+      set bounds [list $x0]
+      foreach left [lrange $feeds 0 end-1] right [lrange $feeds 1 end] {
+        set middle [expr {($left + $right) / 2.0}]
+        if {$middle > $x0 && $middle < $x1} {
+          lappend bounds $middle
+        }
+      }
+      lappend bounds $x1
+      foreach left [lrange $bounds 0 end-1] right [lrange $bounds 1 end] {
+        lappend edited [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+      }
+      incr split_count
+      continue
     } elseif {$pin_name ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin_name} {
       set pin_name ""
     } elseif {$pin_name ne "" && [regexp {^(\s*)END\s*$} $line -> indent] && [dict exists $own_wires $pin_name]} {
@@ -234,6 +301,15 @@ if {$corner eq "typical"} {
     } elseif {[string trim $line] eq "OBS"} {
       set in_obstructions 1
     } elseif {$in_obstructions && [string trim $line] eq "END"} {
+      foreach cut_layer [dict keys $cut_obstructions] {
+        lappend edited "    LAYER $cut_layer ;"
+        foreach rect [dict get $cut_obstructions $cut_layer] {
+          lassign $rect x0 y0 x1 y1
+          lappend edited [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $units}] \
+            [expr {double($y0) / $units}] [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
+          incr obstruction_count
+        }
+      }
       set in_obstructions 0
     } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     } elseif {$in_obstructions && [regexp {^(\s*)RECT\s} $line -> indent]} {
@@ -280,6 +356,9 @@ if {$corner eq "typical"} {
   if {[dict size $own_wires] > 0} {
     error "abstract: own wires of [dict size $own_wires] pins found no port: [dict keys $own_wires]"
   }
-  puts "abstract: [llength $windows] pin windows, $own_wire_count own pin wires, $obstruction_count obstruction rectangles"
+  if {[dict size $feed_x] > 0 && $split_count == 0} {
+    error "abstract: no supply stripe of [dict keys $feed_x] was cut at its feed points"
+  }
+  puts "abstract: [llength $windows] pin windows, $own_wire_count own pin wires, $obstruction_count obstruction rectangles, $split_count supply stripes cut at feed points"
   write_verilog $parasitics_dir/$design.v
 }

@@ -352,6 +352,26 @@ foreach path [find_timing_paths -path_delay min -scenes slow -group_path_count 2
     lappend hold_entries [list $pin [get_property $path slack]]
   }
 }
+# Mode shift's endpoints, timed in a session of their own (flow/scripts/top_eco_shift.tcl)
+set shift_entries 0
+set shift_file [open $report_dir/eco_shift_hold.txt]
+while {[gets $shift_file line] >= 0} {
+  lassign $line name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "eco: shift hold endpoint $name is not a cell pin"
+  }
+  set listed [lsearch -exact -index 0 $hold_entries $pin]
+  if {$listed < 0} {
+    lappend hold_entries [list $pin $slack]
+  } elseif {[lindex $hold_entries $listed 1] > $slack} {
+    lset hold_entries $listed 1 $slack
+  }
+  incr shift_entries
+}
+close $shift_file
+puts "eco: $shift_entries hold endpoints of mode shift"
+
 foreach entry $hold_entries {
   lassign $entry pin slack
   set count [expr {int(ceil(($eco_hold_margin - $slack) / $eco_hold_step))}]
@@ -369,7 +389,7 @@ foreach entry $hold_entries {
     incr inserted
   }
 }
-puts "eco: $inserted hold buffers in mode func at FF and SS"
+puts "eco: $inserted hold buffers in modes func and shift at FF and SS"
 
 
 # Legal places for new and resized cells, the rest held

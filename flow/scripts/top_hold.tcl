@@ -28,6 +28,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
   set_false_path -from [get_ports test_mode]
 }
+slice_hold_margin
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
