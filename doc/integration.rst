@@ -200,6 +200,14 @@ not change earlier than that either. The AXI ports are timed against
 ``clk_ctrl``, so the fabric's registers must be clocked on the same core edges
 as the block's control edges. In mode ``func`` the scan ports are not timed.
 
+``clk_ctrl`` is made inside the block, so the Liberty views give the AXI ports
+their setup, hold and clock-to-output arcs against ``clk``. A control edge is
+the rising edge of ``clk`` one core edge after an edge that samples
+``ctrl_phase`` at 1, which is every other core edge. Timed with the views, each
+AXI port is a two-cycle path of ``clk`` (``set_multicycle_path -setup 2`` and
+``-hold 1``) that starts and ends on control edges. The header of the hand-off
+constraints says the same.
+
 Clocks
 ------
 
@@ -491,8 +499,11 @@ The target has not yet been run on a signed-off top.
    * - ``srv6_encap_slow.lib``, ``srv6_encap_typical.lib``,
        ``srv6_encap_fast.lib``
      - the top's timing model for SS, TT and FF, each written with that corner
-       alone loaded and from constraints without a driving cell on ``clk``, so
-       that no arc carries the clock driver's delay
+       alone loaded. The clock edge at ``clk`` is the one that the constraints'
+       driver gives, but no arc carries that driver's delay. Every arc is
+       against ``clk``. The setup and hold values carry the block's 5% derates
+       and start after the driver of each input. The delay arcs are nominal,
+       take the chip's own derates and carry no external load
    * - ``srv6_encap.v``
      - the top's final netlist, in which the slices are instances of
        ``encap_slice``
@@ -512,6 +523,17 @@ Figures in the Liberty views that rest on the SRAMs' timing are estimates,
 because the SRAMs have a typical view only and carry a 10% derate at every
 corner.
 
+Written by the current flow from the third build's routed top and timed against
+the same external delays as flat timing with the slices as netlists and
+parasitics, the views read up to 17.1 ps of setup and 36.8 ps of hold better
+than flat timing at SS, and 19.4 ps of hold at FF. Most of it comes from the
+slices' own views, at the request inputs and header outputs, and at the AXI
+outputs from the single delay table of a Liberty arc, which holds the late
+arrival (run record Top Liberty views against flat timing). Until that is
+mended, chip integration signs off the block's ports from the hand-off
+constraints on the block's netlist and parasitics, and reads the views with
+these margins.
+
 Open items
 ----------
 
@@ -521,11 +543,10 @@ Open items
   2% once the slices' own power is counted. Flat timing misses hold at the
   request inputs by up to 16.3 ps at SS, so the neighbouring clocks may not be
   early (section Clocks).
-- The top's Liberty views carry no arcs for the AXI ports, which are timed on
-  ``clk_ctrl``, a clock generated inside the block, and read hold at the
-  request inputs up to 62.9 ps better than flat timing. Until that is mended,
-  chip integration times these ports from the hand-off SDC on the block's
-  netlist and SPEF.
+- The top's Liberty views read up to 17.1 ps of setup and 36.8 ps of hold
+  better than flat timing at SS (section Hand-off views), so our comparison of
+  the two fails. Until that is mended, chip integration times the block's ports
+  from the hand-off SDC on the block's netlist and SPEF.
 - The late change's layout stage did not converge in routing, so its slice is
   not signed off and its top sign-off has not been run (run record Late change:
   layout stage on the base's routed slice).

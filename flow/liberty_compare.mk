@@ -12,6 +12,13 @@ LIBERTY_COMPARE_INPUTS := $(foreach corner,slow fast,$(LIBERTY_COMPARE_OUT)/view
   $(LIBERTY_COMPARE_OUT)/slice/encap_slice.v \
   scripts/compare_liberty.tcl scripts/compare_liberty.py scripts/port_reference.tcl constraints/srv6_encap.func.sdc
 
+# Limits in ps. An optimistic model takes its error from chip integration's margin,
+# so it may read at most 5 ps better than flat timing, below the 8 ps of hold
+# uncertainty. A pessimistic one only costs margin, up to the 25 ps of setup
+# uncertainty.
+LIBERTY_COMPARE_OPTIMISTIC ?= 5
+LIBERTY_COMPARE_PESSIMISTIC ?= 25
+
 .PHONY: liberty-compare
 
 # At each corner: the top's reference pins, the flat side, which also writes the
@@ -33,6 +40,7 @@ liberty-compare: $(LIBERTY_COMPARE_INPUTS)
 	  done; \
 	  python3 scripts/compare_liberty.py --corner $$corner --reports $(LIBERTY_COMPARE_REPORTS) \
 	    --liberty $(LIBERTY_COMPARE_OUT)/views/srv6_encap_$$corner.lib \
+	    --optimistic-limit $(LIBERTY_COMPARE_OPTIMISTIC) --pessimistic-limit $(LIBERTY_COMPARE_PESSIMISTIC) \
 	    --report $(LIBERTY_COMPARE_REPORTS)/liberty_compare_$$corner.txt || failed=1; \
 	done; \
 	exit $$failed

@@ -48,7 +48,8 @@ top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco.tc
 top_final_inputs := $(TOP_COMMON) flow/scripts/fill.tcl
 top_gds_inputs := flow/settings.tcl flow/top_settings.tcl flow/scripts/stream.sh $(SLICE_VIEWS)/encap_slice.gds
 top_final_report_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/final_report.tcl constraints/$(TOP).func.sdc
-top_views_inputs := $(TOP_COMMON) flow/scripts/abstract.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+top_views_inputs := $(TOP_COMMON) flow/scripts/abstract.tcl flow/scripts/top_view_timing.tcl constraints/$(TOP).func.sdc \
+  constraints/$(TOP).shift.sdc
 flat_timing_inputs := flow/settings.tcl flow/top_settings.tcl scripts/flat_timing.tcl scripts/port_reference.tcl \
   constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 
@@ -150,15 +151,18 @@ $(TOP_OUT)/6_report.done: $(TOP_OUT)/final.odb $(TOP_OUT)/top_final_report.sha25
 	touch $@
 
 # Hand-off views of the top: LEF, Liberty in one session a corner, netlist, SPEF,
-# SDC and GDS
+# SDC and GDS. The Liberty session times the control registers on clk_core, so
+# that the AXI ports get arcs against clk, and writes its setup and hold values with
+# the constraints' derates (flow/scripts/top_view_timing.tcl).
 TOP_VIEWS := $(TOP_OUT)/views
 top-views: $(TOP_VIEWS)/$(TOP).lef
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_OUT)/6_report.done $(TOP_OUT)/final.gds $(TOP_OUT)/top_views.sha256
 	@mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
 	  $(call top_run,$(TOP_ENV) CORNER=$$corner VIEW_DB=$(TOP_OUT)/final.odb VIEW_SPEF=$(TOP_OUT)/final.spef VIEWS=$(TOP_VIEWS) PARASITICS=$(TOP_VIEWS) \
-	    $(TOP_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
+	    VIEW_TIMING=flow/scripts/top_view_timing.tcl $(TOP_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
 	done
+	grep -h '^view timing' $(TOP_LOGS)/7_views_*.log
 	cp $(TOP_OUT)/final.gds $(TOP_VIEWS)/$(TOP).gds
 	cp $(TOP_OUT)/final.spef $(TOP_VIEWS)/$(TOP).spef
 	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(TOP_VIEWS)/

@@ -93,6 +93,10 @@ def main():
     parser.add_argument("--reports", required=True, type=Path)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--optimistic-limit", required=True, type=float,
+                        help="largest slack, in ps, by which the model may read better than flat timing")
+    parser.add_argument("--pessimistic-limit", required=True, type=float,
+                        help="largest slack, in ps, by which the model may read worse than flat timing")
     arguments = parser.parse_args()
     corner = arguments.corner
     checks = CHECKS[corner]
@@ -110,13 +114,15 @@ def main():
     missing = []
     untimed = []
     outside = []
+    over = []
     summary = {}
     for name in sorted(set(flat) | set(model), key=bit_order):
         group = group_of(name)
         if group is None:
             outside.append(name)
             continue
-        entries = [summary.setdefault((group, check), {"compared": 0, "untimed": 0, "missing": 0, "worst": None})
+        entries = [summary.setdefault((group, check),
+                                      {"compared": 0, "untimed": 0, "missing": 0, "over": 0, "worst": None})
                    for check in checks]
         if name not in flat or name not in model:
             side = "flat netlist" if name not in flat else "Liberty model"
@@ -145,6 +151,9 @@ def main():
             difference = model_slack - flat_slack
             rows.append((name, direction, check, flat_slack, model_slack, difference))
             entry["compared"] += 1
+            if difference > arguments.optimistic_limit or difference < -arguments.pessimistic_limit:
+                over.append((name, check, difference))
+                entry["over"] += 1
             if entry["worst"] is None or abs(difference) > abs(entry["worst"][1]):
                 entry["worst"] = (name, difference, flat_slack, model_slack)
 
@@ -152,13 +161,15 @@ def main():
         f"Liberty model against flat timing of srv6_encap at {corner}, mode func",
         f"Liberty model: {arguments.liberty}",
         "Difference: the model's slack less the flat slack, in ps (positive: the model is optimistic).",
+        f"Limits: {arguments.optimistic_limit:+.1f} ps optimistic, {-arguments.pessimistic_limit:+.1f} ps pessimistic.",
         "",
-        f"{'group':<18} {'check':<6} {'compared':>8} {'untimed':>8} {'missing':>8} {'largest':>9}  port (flat, model)",
+        f"{'group':<18} {'check':<6} {'compared':>8} {'untimed':>8} {'missing':>8} {'over':>6} {'largest':>9}  "
+        "port (flat, model)",
     ]
     empty_groups = []
     for group, _ in GROUPS:
         for check in checks:
-            entry = summary.get((group, check), {"compared": 0, "untimed": 0, "missing": 0, "worst": None})
+            entry = summary.get((group, check), {"compared": 0, "untimed": 0, "missing": 0, "over": 0, "worst": None})
             worst = entry["worst"]
             if worst is None:
                 largest = "-"
@@ -169,7 +180,7 @@ def main():
             if entry["compared"] == 0:
                 empty_groups.append(f"{group} {check}")
             lines.append(f"{group:<18} {check:<6} {entry['compared']:>8} {entry['untimed']:>8} {entry['missing']:>8} "
-                         f"{largest:>9}  {where}")
+                         f"{entry['over']:>6} {largest:>9}  {where}")
     lines.append("")
     largest = {}
     for row in rows:
@@ -185,6 +196,11 @@ def main():
     lines.append(f"untimed on both sides: {compress(sorted(set(untimed), key=bit_order)) or 'none'}")
     lines.append(f"not compared (scan and test ports; clk and the supplies are left out of the tables): {compress(outside) or 'none'}")
     lines.append("")
+    if over:
+        lines.append(f"{len(over)} checks of {len({entry[0] for entry in over})} ports beyond the limits:")
+        for name, check, difference in over:
+            lines.append(f"  {name} {check}: {difference:+.1f} ps")
+        lines.append("")
     if missing:
         lines.append(f"{len(missing)} checks of {len({entry[0] for entry in missing})} ports on one side only:")
         for name, check, reason in missing:
@@ -200,10 +216,12 @@ def main():
         failures.append(f"{len({entry[0] for entry in missing})} ports timed on one side only")
     if empty_groups:
         failures.append(f"nothing compared in {', '.join(empty_groups)}")
+    if over:
+        failures.append(f"{len({entry[0] for entry in over})} ports beyond the limits")
     if failures:
         verdict = f"FAIL liberty compare at {corner}: {'; '.join(failures)}"
     else:
-        verdict = f"PASS liberty compare at {corner}: every port of every group on both sides"
+        verdict = f"PASS liberty compare at {corner}: every port of every group on both sides, within the limits"
     lines.append(verdict)
     arguments.report.write_text("\n".join(lines) + "\n")
 

@@ -33,19 +33,34 @@ proc require {path what} {
   }
 }
 
-# Worst slack through every port but the clock and supplies, one line each
+# An input that drives nothing, as the unused AXI address and protection bits
+proc drives_nothing {port} {
+  if {[get_property $port direction] ne "input"} {
+    return 0
+  }
+  set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+  set edges [$vertex out_edge_iterator]
+  set fanout [$edges has_next]
+  $edges finish
+  return [expr {!$fanout}]
+}
+
+# Worst slack through every port but the clock and supplies, one line each.
+# OpenSTA gives an input that drives nothing a slack made of its input delay alone,
+# so such an input is written as untimed.
 proc write_slacks {ports} {
   set lines {}
   foreach port [lsort -dictionary -index 0 [lmap port $ports {list [get_full_name $port] $port}]] {
     lassign $port name object
     set fields [list $name [get_property $object direction]]
+    set unused [drives_nothing $object]
     foreach delay {max min} {
       if {$delay ni $::delays} {
         lappend fields -
         continue
       }
       set slack [get_property $object slack_$delay]
-      if {$slack eq "" || abs($slack) > 1e20} {
+      if {$unused || $slack eq "" || abs($slack) > 1e20} {
         lappend fields none
       } else {
         lappend fields [format %.2f $slack]
@@ -127,10 +142,20 @@ if {$side eq "flat"} {
   if {[llength $slices] != $slice_count} {
     fail "[llength $slices] slices linked, $slice_count planned"
   }
-  set ::clock_tree_built 1
-  source $reference_pins
+
+  # Port delays without reference pins: with no tree measured yet, the SDC gives each
+  # budget against its clock's edge. Both sides are then timed against the same
+  # external delays below.
+  set ::clock_tree_built 0
   read_sdc $sdc_file
+  set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
+  source $reference_pins
+
+  # No common path credit. A port delay starts from no clock path of the block, yet
+  # OpenSTA credits the early and late spread of clk_ctrl's source path to the AXI
+  # port paths (62.9 ps at SS), which no model arc can carry.
+  set ::sta_crpr_enabled 0
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
   read_spef $top_spef
@@ -144,40 +169,43 @@ if {$side eq "flat"} {
   set budget_file $report_dir/liberty_compare_budgets_$corner.sdc
   write_sdc -digits 4 $budget_file
 
-  # External timing for the model, in ps from the clk pin's own arrival. Inputs
-  # launch at the reference arrival plus the budget, and outputs are captured at the
-  # reference arrival, the budget before it. OpenSTA takes the late reference arrival
-  # for -max delays, launch and capture alike, and the early one for -min delays.
-  # The SDC's driving cell on clk, which the views leave out, adds its 4 to 6 ps at
-  # the pin's first load, so it stays in the flat figures.
-  lassign [rise_arrivals [sta::find_pin clk] clk_core] pin_early pin_late
+  # External timing of both sides, in ps from the clock's edge. Inputs launch at the
+  # reference arrival plus the budget, and outputs are captured at the reference
+  # arrival, the budget before it, each on the pessimistic side of its check: inputs
+  # from the late arrival for -max delays and the early one for -min delays, outputs
+  # the other way round. The arrivals include the SDC's driver on clk, which the
+  # wrapper puts on clk as well.
   set arrivals [dict create]
   set count 0
   set budgets [open $budget_file]
   set external [open $external_file w]
-  puts $external "# External timing of the wrapper at $corner, from $budget_file and the reference arrivals"
+  puts $external "# External timing at $corner, from $budget_file and the reference arrivals"
   while {[gets $budgets line] >= 0} {
     if {![regexp {^set_(input|output)_delay } $line]} {
       continue
     }
-    set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max)( -add_delay)? -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
-    if {![regexp $pattern $line -> direction budget clock delay add pin port]} {
-      fail "unparsed budget, not one clock, side and reference pin: $line"
+    set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max)( -add_delay)? \[get_ports \{(.+)\}\]$}
+    if {![regexp $pattern $line -> direction budget clock delay add port]} {
+      fail "unparsed budget, not one clock and side: $line"
     }
+    if {![dict exists $::port_reference_pins $clock]} {
+      fail "no reference pin of $clock in $reference_pins"
+    }
+    set pin [dict get $::port_reference_pins $clock]
     if {![dict exists $arrivals $clock $pin]} {
       lassign [rise_arrivals [get_pins $pin] $clock] early late
-      dict set arrivals $clock $pin [list [expr {$early - $pin_early}] [expr {$late - $pin_late}]]
-      puts [format "reference arrival of %s at %s: early %.2f ps, late %.2f ps" $clock $pin \
-        [expr {$early - $pin_early}] [expr {$late - $pin_late}]]
+      dict set arrivals $clock $pin [list $early $late]
+      puts [format "reference arrival of %s at %s: early %.2f ps, late %.2f ps" $clock $pin $early $late]
     }
     lassign [dict get $arrivals $clock $pin] early late
-    set reference [expr {$delay eq "max" ? $late : $early}]
+    set reference [expr {($delay eq "max") == ($direction eq "input") ? $late : $early}]
     if {$direction eq "input"} {
       set time [expr {$reference + $budget}]
     } else {
       set time [expr {$budget - $reference}]
     }
-    puts $external [format "set_%s_delay -clock %s -%s -add_delay %.4f \[get_ports {%s}\]" $direction $clock $delay $time $port]
+    puts $external [format "set_%s_delay -clock %s -source_latency_included -%s %.4f \[get_ports {%s}\]" \
+      $direction $clock $delay $time $port]
     incr count
   }
   close $budgets
@@ -186,6 +214,13 @@ if {$side eq "flat"} {
   if {$count == 0} {
     fail "no port budget in $budget_file"
   }
+
+  # Each line replaces the SDC's delay of its port, clock and side. With -add_delay
+  # OpenSTA would keep the smaller -min and the larger -max of the two. The reference
+  # arrivals hold clk_ctrl's whole path from clk, so the delays on it are marked as
+  # including its source latency, which OpenSTA would add again (the path from clk to
+  # the control gate's output, 455 to 517 ps at SS).
+  read_sdc $external_file
 
   write_slacks [compared_ports]
   puts "PASS liberty compare flat side at $corner"
@@ -256,17 +291,18 @@ set_false_path -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
 set_clock_uncertainty -setup 25 [get_clocks {clk_core clk_ctrl}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_ctrl}]
 
-# Propagated, so that the clock reaches the pin at 0 and the model adds its own tree.
+# Propagated, so that the model adds its own tree to the clock's arrival at the pin.
 # With an ideal clock OpenSTA takes the pin's arrival as the internal registers' and
 # takes the model's clock tree path off every arc.
 set_propagated_clock [all_clocks]
 
-# Variation, drivers and loads as in the SDC. A model arc has one table for early
-# and late paths, so the derates give it its spread. They act on the model's delay
-# arcs but not on its setup and hold values.
+# Variation, drivers and loads as in the SDC, with the driver on clk that the views
+# leave out. A model arc has one table for early and late paths, so the derates give
+# it its spread. They act on the model's delay arcs, while its setup and hold values
+# carry the block's own derates.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports {hdr_*}]
 set_load 10 [get_ports -filter "direction == output" {axi_*}]
 set_load 4 [get_ports {req_ready* scan_out*}]

@@ -22,6 +22,13 @@ puts $file "# Port delays count from the mean clock arrival at the block's port 
 puts $file "# parser's, deparser's and control fabric's clocks must reach their own registers at"
 puts $file "# the same insertion delay from the chip's clock root: 551 / 448 / 387 ps at SS / TT / FF"
 puts $file "# for clk_core (589 / 477 / 412 ps for clk_ctrl), up to 30 ps later and not earlier."
+if {$mode eq "func"} {
+  puts $file "# clk_ctrl is made inside the block from clk at its control gate. It rises on every other"
+  puts $file "# rising edge of clk_core, one core edge after each edge that samples ctrl_phase at 1."
+  puts $file "# The Liberty views give the AXI ports their arcs against clk. Timed with the views, the AXI"
+  puts $file "# ports are two-cycle paths of clk_core (set_multicycle_path -setup 2 and -hold 1) that"
+  puts $file "# start and end on those control edges."
+}
 puts $file [read_file $::env(HANDOFF_SDC).body]
 close $file
 file delete $::env(HANDOFF_SDC).body

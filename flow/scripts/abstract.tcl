@@ -29,7 +29,11 @@ if {$clock_tree_built} {
 # Constraints without a driver on clk
 # write_timing_model counts the clock port's driving cell into every arc.
 set ::views_without_clock_driver 1
-read_sdc $sdc_file
+if {[info exists ::env(VIEW_TIMING)]} {
+  source $::env(VIEW_TIMING)
+} else {
+  read_sdc $sdc_file
+}
 source $platform/setRC.tcl
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -53,6 +57,9 @@ if {$clock_tree_built} {
 
 set view $views_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
+if {[info exists ::env(VIEW_TIMING)]} {
+  write_derated_checks $view
+}
 
 # Without a tree the arcs are found with an ideal clock, but write_timing_model still
 # writes the unbuffered clock net's delay (over a nanosecond) as the clock tree path.
@@ -207,27 +214,28 @@ if {$corner eq "typical"} {
   close $file
   file delete $shapes_lef
 
-  # Cuts below each pin's layer are closed inside its window. The block's own via
+  # The cut below each pin's layer is closed inside its window. The block's own via
   # under a pin is in no view, and a top via beside it broke the cut spacing
-  # (V5.S.1-2-3 at the east windows). A cut stays open over pins of the layer below
-  # it, where a top via may land.
+  # (V5.S.1-2-3 at the east windows). The cut stays open within cut_reach of pins on
+  # the layer below it, where a top via may land on them; closed up to a pin's edge,
+  # it left an M4 pin beside an M6 pin's window without an access point (DRT-0073).
+  set cut_reach [expr {round(0.1 * $units)}]
   set cut_obstructions [dict create]
   dict for {pin_layer_name rects} $layer_windows {
     set cut_layer [[[ord::get_db_tech] findLayer $pin_layer_name] getLowerLayer]
-    while {$cut_layer ne "NULL" && [$cut_layer getType] eq "CUT"} {
-      set landing_layer [$cut_layer getLowerLayer]
-      if {$landing_layer eq "NULL"} {
-        break
-      }
-      set landings {}
-      if {[dict exists $pins [$landing_layer getName]]} {
-        foreach pin [dict get $pins [$landing_layer getName]] {
-          lappend landings [lrange $pin 0 3]
-        }
-      }
-      dict lappend cut_obstructions [$cut_layer getName] {*}[subtract $rects $landings]
-      set cut_layer [$landing_layer getLowerLayer]
+    if {$cut_layer eq "NULL" || [$cut_layer getType] ne "CUT"} {
+      continue
     }
+    set landing_layer [$cut_layer getLowerLayer]
+    set landings {}
+    if {$landing_layer ne "NULL" && [dict exists $pins [$landing_layer getName]]} {
+      foreach pin [dict get $pins [$landing_layer getName]] {
+        lassign $pin x0 y0 x1 y1
+        lappend landings [list [expr {$x0 - $cut_reach}] [expr {$y0 - $cut_reach}] \
+          [expr {$x1 + $cut_reach}] [expr {$y1 + $cut_reach}]]
+      }
+    }
+    dict lappend cut_obstructions [$cut_layer getName] {*}[subtract $rects $landings]
   }
 
   set file [open $views_dir/$design.lef]
