@@ -325,9 +325,64 @@ A copy of the late change with the effect of mutant 101 written into the
 engine failed five of the eleven top runs, each with ``result not cleared while
 the command runs``.
 
+Layout change
+-------------
+
+The layout stage does not copy a resynthesized compare into the routed slice.
+It keeps the base's compare and every base cell where they are, and adds a mask
+for each of the 64 bit compares of bits 15 to 0 (four ways of 16 bits) and a few
+gates for ``probe_len``. The stage finds the gates by tracing the base netlist,
+and it stops with an error where the netlist does not have the structure that it
+expects.
+
+For each way and bit, the dictionary's read data bit is followed through buffers
+and inverters to the gates where it meets a register's output. The key bit's
+register is the one that meets the bit in all four ways on the way to the probe
+results. Every gate where the two meet must lead to ``probe_hit`` and
+``probe_way`` alone, and no other gate may carry the entry bit there. Each
+flop of the kit has only an inverted output, so the key register's output is the
+complement of the key bit. The ``probe_hit`` and ``probe_len`` ports, which are
+driven through one inverter from their flops, confirm it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Compare found
+     - Mask
+     - In the current base
+   * - A two-input gate of the entry bit and the key bit that gives their
+       equality
+     - OR with the inverted length bit on its output
+     - 8 bits
+   * - The same gate giving their difference
+     - AND with the length bit on its output
+     - 41 bits
+   * - The bit merged by synthesis into larger gates with other bits
+     - the entry bit reaches each of those gates through an AO22 that passes
+       the key bit when the length bit is 0, so the gate sees the bit equal
+     - 15 bits in 30 gates, 16 AO22 and 8 inverters for the key bit
+
+Each way's masks take the length bit and its complement from their own two
+drivers, which hang on one buffer at the key register's output.
+
+The next state of ``probe_hit`` in the base is one gate that ANDs the OR of its
+match inputs with a hold term (``compare | probe_hit``) and the reset. The stage
+checks that gate and the hold term against their Liberty functions, then drives
+``probe_len``'s register with ``(~compare | match inputs) & (~compare | length)
+& (compare | probe_len)``. When ``compare`` is 1 the match inputs give the hit,
+so the register loads ``|match & key[62]``, and otherwise it holds. The match
+inputs pass only one new gate (OA31). The hold term is a copy of
+``probe_hit``'s on ``probe_len``. The tie cell that held the register's input
+low in the base is removed.
+
+In all, the stage adds 86 cells, removes one and moves none. The run record
+"Late change: layout stage on the base's routed slice" gives the route and the
+sign-off of the revision.
+
 Not run
 -------
 
-The gate-level runs, the equivalence, structure and timing checks, the layout
-change and the late change's sign-off were not run here. The timing of the new
-compare in the dictionary's read cycle was not measured.
+At this level the gate-level runs, the equivalence, structure and timing checks
+were not run. They are part of the revision's sign-off, which that run record
+reports.

@@ -19,9 +19,8 @@ LATE_LOGS := $(LATE_ROOT)/logs
 LATE_SETTINGS := $(LATE_OUT)/settings.tcl
 LATE_OPENROAD := openroad -no_init -threads $(ECO_PD_THREADS) -exit
 LATE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen OUT=$(LATE_OUT) FLOW_SETTINGS=$(LATE_SETTINGS)
-LATE_STAGE_ENV := $(LATE_ENV) LATE_CHANGE_NETLIST=$(LATE_OUT)/synth.v \
-  LATE_CHANGE_BASE_DB=$(LATE_OUT)/base/5_3_eco.odb LATE_CHANGE_BASE_SPEF=$(LATE_OUT)/base/final.spef \
-  LATE_CHANGE_BASE_CHAINS=$(LATE_OUT)/base/scan_chains.txt
+LATE_STAGE_ENV := $(LATE_ENV) LATE_CHANGE_BASE_DB=$(LATE_OUT)/base/5_3_eco.odb \
+  LATE_CHANGE_BASE_SPEF=$(LATE_OUT)/base/final.spef LATE_CHANGE_BASE_CHAINS=$(LATE_OUT)/base/scan_chains.txt
 LATE_RTL := designs/encap_slice.json $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 
 # A tool run with its log, and its wall time and peak memory in times.txt; on failure
@@ -31,7 +30,7 @@ late_run = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(LATE_LOGS)/times.txt env $
 
 .PHONY: eco-slice eco-slice-views eco-scan-order eco-scan-catch eco-slice-signoff
 
-eco-slice: $(LATE_OUT)/6_report.done eco-slice-views eco-scan-order
+eco-slice: $(LATE_OUT)/synth.v $(LATE_OUT)/6_report.done eco-slice-views eco-scan-order
 
 # The base's routed slice, its parasitics, chains and sign-off database, copied
 $(LATE_OUT)/base/5_3_eco.odb: $(LATE_BASE)/5_3_eco.odb $(LATE_BASE)/final.odb $(LATE_BASE)/final.spef $(LATE_BASE)/scan_chains.txt
@@ -46,7 +45,7 @@ $(LATE_SETTINGS): flow/settings.tcl
 	mkdir -p $(LATE_OUT)
 	printf 'source flow/settings.tcl\nset threads $(ECO_PD_THREADS)\nset final_picture $(LATE_OUT)/encap_slice_final.png\n' > $@
 
-# Synthesis of the patched RTL by the project's script
+# Synthesis of the patched RTL by the project's script, for sign-off's equivalence
 $(LATE_OUT)/synth.v: eco/rtl.patch $(LATE_RTL) flow/scripts/synth.tcl
 	mkdir -p $(LATE_LOGS)
 	rm -rf $(LATE_OUT)/rtl_src
@@ -56,16 +55,35 @@ $(LATE_OUT)/synth.v: eco/rtl.patch $(LATE_RTL) flow/scripts/synth.tcl
 	cd $(LATE_OUT)/rtl_src && $(call late_run,DESIGN=encap_slice OUT=$(LATE_ROOT) TMPDIR=/tmp yosys -c $(CURDIR)/flow/scripts/synth.tcl,1_synth)
 	tail -n 8 $(LATE_OUT)/synth_stat.txt
 
-# The changed registers' cones, then the stage on the base's database
-$(LATE_OUT)/late_change_cone.tcl: $(LATE_OUT)/synth.v $(LATE_OUT)/base/5_3_eco.odb $(LATE_SETTINGS) flow/scripts/late_change.tcl
-	$(call late_run,$(LATE_STAGE_ENV) LATE_CHANGE_STEP=cone $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_3_cone)
-	grep '^late change cone' $(LATE_LOGS)/5_3_cone.log
-$(LATE_OUT)/5_3_eco.odb: $(LATE_OUT)/late_change_cone.tcl
-	$(call late_run,$(LATE_STAGE_ENV) LATE_CHANGE_STEP=apply $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_3_late_change)
+# The masks and probe_len's gates on the base's database
+$(LATE_OUT)/5_3_eco.odb: $(LATE_OUT)/base/5_3_eco.odb $(LATE_SETTINGS) flow/scripts/late_change.tcl
+	$(call late_run,$(LATE_STAGE_ENV) $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_3_late_change)
 	cat $(LATE_OUT)/reports/late_change_summary.txt
 
+# The rule check around the rerouted nets, on the base's database and on the
+# stage's. A fault that the base does not have fails it, and its nets are routed
+# again, at most three times.
+LATE_CHECK_ENV := $(LATE_ENV) LATE_CHANGE_STEP=check LATE_CHANGE_CHECK_DB=$(LATE_OUT)/5_3_eco.odb \
+  LATE_CHANGE_CHECK_REPORT=$(LATE_OUT)/reports/late_change_check.rpt \
+  LATE_CHANGE_CHECK_BASE=$(LATE_OUT)/reports/late_change_check_base.rpt.faults
+LATE_REPAIR_ENV := $(LATE_ENV) LATE_CHANGE_STEP=repair LATE_CHANGE_CHECK_ADDED=$(LATE_OUT)/reports/late_change_check.rpt.added
+$(LATE_OUT)/reports/late_change_check.done: $(LATE_OUT)/5_3_eco.odb
+	$(call late_run,$(LATE_ENV) LATE_CHANGE_STEP=check LATE_CHANGE_CHECK_DB=$(LATE_OUT)/base/5_3_eco.odb \
+	  LATE_CHANGE_CHECK_REPORT=$(LATE_OUT)/reports/late_change_check_base.rpt $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_4_check_base)
+	for round in 0 1 2 3; do \
+	  rm -f $(LATE_OUT)/reports/late_change_check.rpt.added; \
+	  /usr/bin/time -f "5_4_check_$$round %e s %M kB" -a -o $(LATE_LOGS)/times.txt env $(LATE_CHECK_ENV) \
+	    $(LATE_OPENROAD) flow/scripts/late_change.tcl > $(LATE_LOGS)/5_4_check_$$round.log 2>&1; \
+	  status=$$?; \
+	  grep '^late change check' $(LATE_LOGS)/5_4_check_$$round.log | tail -n 8; \
+	  if [ $$status -eq 0 ]; then touch $@; exit 0; fi; \
+	  if [ $$round -eq 3 ]; then echo "late change check: faults left after three repairs"; exit 1; fi; \
+	  $(call late_run,$(LATE_REPAIR_ENV) LATE_CHANGE_REPAIR_ROUND=$$round $(LATE_OPENROAD) flow/scripts/late_change.tcl,5_4_repair_$$round); \
+	  grep '^late change repair' $(LATE_LOGS)/5_4_repair_$$round.log; \
+	done
+
 # Fill, GDS, parasitics and figures by the base's scripts
-$(LATE_OUT)/final.odb: $(LATE_OUT)/5_3_eco.odb flow/scripts/fill.tcl
+$(LATE_OUT)/final.odb: $(LATE_OUT)/reports/late_change_check.done flow/scripts/fill.tcl
 	$(call late_run,$(LATE_ENV) $(LATE_OPENROAD) flow/scripts/fill.tcl,6_1_fill)
 $(LATE_OUT)/final.gds: $(LATE_OUT)/final.odb flow/scripts/stream.sh
 	$(call late_run,$(LATE_ENV) flow/scripts/stream.sh,6_2_gds)
@@ -77,11 +95,12 @@ $(LATE_OUT)/6_report.done: $(LATE_OUT)/final.gds flow/scripts/extract.tcl flow/s
 
 # Views for chip integration, one session a corner, as the base's views are made
 eco-slice-views: $(LATE_OUT)/views/encap_slice.lef
-$(LATE_OUT)/views/encap_slice.lef: $(LATE_OUT)/6_report.done flow/scripts/abstract.tcl
+$(LATE_OUT)/views/encap_slice.lef: $(LATE_OUT)/6_report.done flow/scripts/abstract.tcl $(LATE_BASE)/reports/power_sources.toml
 	mkdir -p $(LATE_OUT)/views
 	for corner in slow fast typical; do \
 	  $(call late_run,$(LATE_ENV) CORNER=$$corner VIEW_DB=$(LATE_OUT)/final.odb VIEW_SPEF=$(LATE_OUT)/final.spef \
-	    VIEWS=$(LATE_OUT)/views PARASITICS=$(LATE_OUT)/parasitics $(LATE_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
+	    VIEWS=$(LATE_OUT)/views PARASITICS=$(LATE_OUT)/parasitics SUPPLY_FEED_POINTS=$(LATE_BASE)/reports/power_sources.toml \
+	    $(LATE_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
 	done
 	cp $(LATE_OUT)/final.gds $(LATE_OUT)/views/encap_slice.gds
 	cp $(LATE_OUT)/final.spef $(LATE_OUT)/views/encap_slice.spef
@@ -109,8 +128,12 @@ eco-scan-catch: $(LATE_OUT)/final.odb
 	echo "eco-scan-catch: both bad inputs failed"
 
 # Sign-off of the late change's slice, from the patched sources' root, which holds the
-# late change's RTL, benches and vectors
+# late change's RTL, benches and vectors, and the recorded figures that its record
+# check compares with
 eco-slice-signoff: eco-src
 	cp signoff/encap_slice.eco.toml signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
+	mkdir -p $(ECO_SRC)/runs
+	cp runs/signoff.csv $(ECO_SRC)/runs/
 	cd $(ECO_SRC) && signoff run signoff/encap_slice.eco.toml -D layout=$(LATE_ROOT) -j $(ECO_PD_THREADS) \
-	  --out $(abspath $(ECO_PD_OUT))/signoff
+	  --out $(abspath $(ECO_PD_OUT))/signoff $(ECO_SIGNOFF_FLAGS)
+	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv

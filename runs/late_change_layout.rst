@@ -1,78 +1,158 @@
 Late change: layout stage on the base's routed slice
 ====================================================
 
-The late change's RTL patch (``eco/rtl.patch``, ``doc/late_change.rst``) is
-brought into the base revision's routed slice by a scripted stage,
-``flow/scripts/late_change.tcl``, run by ``make -f eco/late_change.mk
-eco-slice``. This record gives its first runs. The revision is not signed off.
+The late change's RTL patch is brought into the base revision's routed slice by
+``flow/scripts/late_change.tcl``, which ``make -f eco/late_change.mk eco-slice``
+runs on the base's ``5_3_eco.odb``. Fill, GDS, extraction, the final report and
+the views then reuse the base's scripts. This record covers the first version of
+the stage, whose route did not converge, and the second, which masks the base's
+compare in place.
 
-Stage
+Cause
 -----
 
-The stage starts from the base's ``5_3_eco.odb``, the database that the base's
-fill stage reads, so that fill, GDS, extraction, report and views reuse the
-base's scripts unchanged. It synthesizes the patched RTL with the project's
-synthesis script (5,930 cells, 1,642 flops, no flop name added or lost) and
-replaces the fan-in cones of the registers whose next state changes:
-``probe_hit``, ``probe_way[1:0]`` and ``probe_len``. Register names match
-between the two netlists; gate and net names do not. The cones hold 376 cells,
-since they take in the whole four-way 64-bit compare, where the plan estimated
-about 80 gates. The patch adds no flop: the base already has the ``probe_len``
-port register, whose input the change rewires. The stage's paths that hang a new
-flop on an existing leaf and put it on a chain are written but were not
-exercised. Reusing the base's dead gates in their old places cost about 290 ps
-of setup in a trial and is off.
+The first version synthesized the patched RTL and replaced the fan-in cones of
+``probe_hit``, ``probe_way`` and ``probe_len`` with the new netlist's cones. Those
+cones take in the whole four-way 64-bit compare, so the stage added 376 cells,
+removed 382 and routed 786 nets again, all in the channel beside the dictionary's
+pins, where the base's route already runs near its limit. The incremental global
+route hung for over 30 minutes until it was given unbounded capacity, and the
+detailed router, with every net of the slice in view, went 7,014, 1,952, 1,381,
+1,054, 1,001, 972, 885, 756 and 749 violations over nine iterations of 5 to 8
+minutes and was stopped. Its peak memory was 9.3 GB with 4 threads. Sign-off of
+that database failed routing, drc, lvs (75 shorts between ``dictionary_read``
+nets) and electrical (4 slews, worst 325.2 ps against 320).
 
-.. list-table:: First run
-   :header-rows: 1
+Fix
+---
 
-   * - Figure
-     - Value
-   * - Cells added, removed, moved, resized
-     - 376, 382, 0, 0
-   * - Nets routed again (stage, sign-off's ``nets_rerouted``)
-     - 786, 1,195
-   * - Global route
-     - incremental route hung for over 30 minutes; now ``-infinite_cap -allow_congestion``
-   * - Detailed route (4 threads)
-     - 7,014, 1,952 and 1,381 violations after three iterations (stopped)
-   * - Final report
-     - setup +9.9 ps at SS, hold +3.1 ps at FF, 4 slew faults
+The second version keeps the base's compare and every base cell in place. It
+traces each entry bit 15 to 0 of each way from the dictionary's read pins to the
+gate where it meets its key bit, and masks that compare with the key's length
+bit. A plain XOR or XNOR gets an AND with the length bit or an OR with its
+complement on its output. A bit that synthesis merged into larger gates with
+other bits reaches each of them through an AO22 that passes the key bit when the
+length bit is 0. ``probe_len``'s register takes a single OA31 after probe_hit's
+match inputs, with the length bit and a copy of probe_hit's hold term behind it.
+The stage stops with an error where the netlist does not have that structure
+(a key bit that meets no gate or several registers, a compare gate that reaches
+other registers, an entry bit that reaches the probe results without its key
+bit, or a probe_hit next-state gate or hold term whose Liberty function is not
+the expected one). Section Layout change of "Late change at the RTL, model and
+bench level" gives the rules.
 
-A second run with the full iteration count went 7,014, 1,952, 1,381, 1,054,
-1,001, 972, 885, 756 and 749 violations over nine iterations, about 5 to 8
-minutes each with 4 threads, and was stopped. The violations lie beside the
-dictionary macro's pins, where the new cones' nets crowd those of the cells left
-in place.
+The new cells are placed at the mean of their neighbours' pins and legalized
+with every base cell locked. The route follows the top's ECO step: every routed
+net other than the 166 touched ones is held as a special net, except those with
+M1 to M3 metal beside a new cell, and clock nets are held there too, since a
+free leaf of the install row's clock was moved in one run.
 
-Sign-off of the first run
--------------------------
+The detailed router reads held metal as fixed and misses corner spacing to it.
+The first converged database had two corner spacing faults that only sign-off's
+check found (``_3121_`` against ``_3122_`` on M2, ``_1414_`` against ``_3743_`` on
+M3). A check step after the stage now runs the router's own rule check over the
+box of the rerouted nets, in tiles of 40 um (the whole box took 10.7 GB), on the
+base's database and on the stage's, and fails on every fault that the base does
+not have. The nets of such faults get new guides and wires in a repair step with
+every other net held, and the check runs again, at most three times. The router
+also misses some corner spacing between two nets that it routes itself: a fault
+on M5 between ``_3760_`` and ``u_install.command_data[1]`` stayed through two
+repairs. From the second repair on, each fault's place is therefore blocked on
+its layer during the route. Blocking all 15 places of the first repair left a
+short beside a blocked pin, so the first repair runs without blockages.
 
-``signoff run signoff/encap_slice.eco.toml`` (from the patched sources' root,
-so that the patched benches read their own vectors)::
+The count of such faults before any repair moved with the windows of free nets.
+With the new cells' own boxes it was 1, with the rerouted nets' pins added it was
+3, and with the new cells on a grid of 1 um bins, as the final script has them, it
+was 15. The repair clears them all, so the windows were left as they are.
 
-    SIGNOFF FAIL encap_slice-eco: 24 passed; failed: routing, drc, lvs, electrical, record
-
-Passed, among others: frozen (pins, outline, clock tree, placement), goals
-(``cells_moved`` 0 against at most 300), equiv, rtl, bench (12 of 12),
-gatesim, mutants, coverage, slack (setup +9.9 ps, hold +3.1 ps), ir and
-structure. Failed: routing (27 of 31 rule items), drc (8 of 11 rules, 109
-markers), lvs (75 shorts between ``dictionary_read`` nets) and electrical (4
-slews, worst 325.2 ps against 320), all from the unconverged route.
-
-``scripts/check_scan_order.py`` passes on the base and the late change's
-netlists (1,642 base flops in their base order on 4 chains, no new flop) and
-fails on both bad inputs of ``make eco-scan-catch``: a chain with two base
-flops swapped, and a flop left off every chain.
-
-Next
+Runs
 ----
 
-The cones need fewer crowded nets beside the dictionary's pins: a smaller cone,
-taking the base's gates wherever the new netlist's logic equals them, or the new
-cells spread over the channel beside the macro. Then a route to the end, the
-sign-off again, and the top's sign-off with the late change's slice views
-(``signoff/srv6_encap.eco.toml``, which parses but was not run).
+All runs used ``ECO_PD_OUT`` in a build folder of their own, 4 threads and
+``signoff run -j 4``. The final run made the stage from the base's database, and
+its check and repair steps, with the final script. Only comments and blank lines
+of the script changed after it. The stage's lines::
 
-Not checked: the late change's top, its hand-off views, and a run of the stage
-from a clean checkout.
+    late change: 49 plain bit compares masked, 15 bits merged into 30 larger gates
+    late change: 86 cells added, 1 removed
+    late change placed: setup 45.0 ps, hold 40.4 ps at the changed registers
+    late change route: 166 nets to route, 8264 routed nets held, 693 in the windows free
+    [INFO DRT-0199]   Number of violations = 656.    (then 74, 70 and 0)
+    detailed route: 375.7 s with 4 threads, 0 violations, 0 nets open
+
+The check and repair steps::
+
+    late change check: 93 faults, 15 not in the base's 78
+    late change repair: 8 nets routed again (late_change_net_53, _3059_, _3121_, _3122_, ...)
+    late change repair: 118.8 s, 0 violations, 0 nets open
+    late change check: 80 faults, 2 not in the base's 78
+    late change repair: 4 nets routed again (_3059_, dictionary_read\[226\], _3760_, u_install.command_data\[1\])
+    late change repair: 89.9 s, 0 violations, 0 nets open
+    late change check: 78 faults, 0 not in the base's 78
+
+The stage took 405 s and 5.9 GB, each check about 65 s and 3.0 GB, and each
+repair under 2 minutes and 2.9 GB. The check failed as it must on the databases
+with faults above. The final report gives setup +10.0 ps at SS and hold +4.0 ps
+at FF, with no slew or load fault. ``make -f eco/late_change.mk eco-scan-order`` passed (1,642 base
+flops in their base order on 4 chains, no new flop), and ``eco-scan-catch``
+failed on both of its bad inputs.
+
+Sign-off of the final run, ``make -f eco/late_change.mk eco-slice-signoff``::
+
+    PASS  frozen       5 of 5 items passed, 35 s
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  routing      6 of 6 items passed, 226 s
+    PASS  drc          3 of 3 items passed, 477 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN encap_slice-eco (not signed off): 28 passed; open: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Among the passes are lvs, electrical, slack (setup +10.3 ps, hold +4.0 ps),
+goals (``cells_moved`` 0 against at most 300), bench, gatesim, mutants and ir.
+The pending rows for routing, drc, lvs and electrical were removed, and the row
+for record was reworded.
+
+.. list-table:: Before and after
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Cone replacement
+     - Masks in place
+   * - Cells added, removed, moved
+     - 376, 382, 0
+     - 86, 1, 0
+   * - Nets routed again (stage, and sign-off's ``nets_rerouted``)
+     - 786, 1,195
+     - 166 and 73 neighbours, 247
+   * - Detailed route
+     - 749 violations after nine iterations, stopped
+     - 0 violations after four iterations, 376 s
+   * - Peak memory of the stage
+     - 9.3 GB
+     - 5.9 GB
+   * - Rule faults added (own check)
+     - not run
+     - 0 after two repairs
+   * - Setup at SS, hold at FF (final report)
+     - +9.9 ps, +3.1 ps
+     - +10.0 ps, +4.0 ps
+   * - Setup at ``probe_hit`` and ``probe_len`` inputs (SS)
+     - not recorded
+     - +22.1 ps and +12.6 ps (base: +84.8 ps at ``probe_hit``)
+   * - Slew and load faults
+     - 4
+     - 0
+   * - Sign-off
+     - FAIL: routing, drc, lvs, electrical, record
+     - OPEN: 28 checks pass, record open
+
+Not checked
+-----------
+
+The late change's top (``signoff/srv6_encap.eco.toml``) and its hand-off views
+were not run, and neither was the stage from a clean checkout. The repair step's
+blockages were exercised in one round, on two faults. The record check stays
+open: ``runs/signoff.csv`` has no row for the late change's slice yet, and its
+rows come from a run with ``--record``, which was not made. The sign-off copy of
+the sources now carries that file, which it lacked.
