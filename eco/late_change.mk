@@ -137,3 +137,15 @@ eco-slice-signoff: eco-src
 	cd $(ECO_SRC) && signoff run signoff/encap_slice.eco.toml -D layout=$(LATE_ROOT) -j $(ECO_PD_THREADS) \
 	  --out $(abspath $(ECO_PD_OUT))/signoff $(ECO_SIGNOFF_FLAGS)
 	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv
+
+# Sign-off of the late change's top: the base top's database with the late change's
+# slice views, GDS and slice sign-off run, from the patched sources' root
+.PHONY: eco-top-signoff
+eco-top-signoff: eco-src
+	cp signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
+	mkdir -p $(ECO_SRC)/runs
+	cp runs/signoff.csv $(ECO_SRC)/runs/
+	cd $(ECO_SRC) && signoff run signoff/srv6_encap.eco.toml -D base=$(CURDIR) -D slice=$(LATE_ROOT) \
+	  -D slice_signoff=$(abspath $(ECO_PD_OUT))/signoff -j $(ECO_PD_THREADS) \
+	  --out $(abspath $(ECO_PD_OUT))/signoff_top $(ECO_SIGNOFF_FLAGS)
+	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv
