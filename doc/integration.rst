@@ -10,8 +10,8 @@ section Top level ``srv6_encap``. These notes give what chip integration must
 provide and what it receives.
 
 The top is not signed off yet. The figures below come from the whole sign-off
-run of its third build (run record Third build of the top: closure by class),
-and each names its run.
+run of its fourth build (run record Fourth build of the top) unless they name
+another run.
 
 Outline and pins
 ----------------
@@ -237,33 +237,31 @@ this reference in the routed block.
      - Late change
    * - Target insertion delay from ``clk`` to the ``clk_core`` port
        registers, SS, TT, FF
-     - 551, 448, 387 ps
+     - 559, 454, 393 ps
      - the base's (frozen tree)
    * - Target insertion delay to the ``clk_ctrl`` port registers, SS, TT, FF
-     - 589, 477, 412 ps
+     - 597, 484, 418 ps
      - the base's (frozen tree)
    * - Tolerance of the neighbouring clocks against the target
      - no earlier, up to 30 ps later
      - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 551.1, 447.5, 386.6 ps
+     - 558.8, 454.1, 392.5 ps
      - not built
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 588.5, 476.9, 411.7 ps
+     - 596.6, 483.8, 417.9 ps
      - not built
 
 The targets are the mean clock arrival at the port registers in the whole
-sign-off run of the third build after its second ECO run (run record Third
-build of the top: closure by class, section Whole sign-off runs), rounded to
-1 ps. The tolerance follows
-from the port paths' slack in flat timing of that build. A neighbouring clock
+sign-off run of the fourth build (run record Fourth build of the top, section
+Results), rounded to 1 ps. The tolerance follows from the port paths' slack in
+flat timing of the third build. A neighbouring clock
 that is late eats into the hold margin of the block's outputs, of which the
 smallest is 35.4 ps at FF (``hdr_data``), and into the setup margin of its
 inputs (188.8 ps at SS for ``req_``, 112.7 ps for ``ctrl_phase``); 30 ps leaves
 5 ps of that. A neighbouring clock that is early eats into the hold margin of
-the inputs, and flat timing of that build already misses hold at the request
-inputs by 16.3 ps at SS (``req_tag[14]``), so it may not be early at all until
-that miss is mended. The late change keeps the clock tree frozen, so its
+the inputs, of which flat timing of the fourth build leaves 15.2 ps at SS at the
+request inputs (``req_tag[94]``); the requirement stays that it is not early. The late change keeps the clock tree frozen, so its
 targets are the base's.
 
 Inside the slice, the routed tree takes 215.8 ps at SS, 162.5 ps at TT and
@@ -429,9 +427,8 @@ Results).
    * - Static IR drop, slice
      - 0.46% on each rail, within 1%
    * - Static IR drop, top
-     - 5.32% on VSS and 4.81% on VDD at the slices' middles, over the 2%
-       budget; the top's grid and bump pattern are to be sized again for the
-       slices' power
+     - 1.88% on VSS and 1.71% on VDD, within 2%, at the column's link clock
+       buffers in the strip; 2.34% summed with the slice's 0.46%
 
 Revisions
 ---------
@@ -537,16 +534,17 @@ these margins.
 Open items
 ----------
 
-- The top is not signed off. Its third build misses hold in mode shift at one
-  scan input by 2.8 ps, has two slews over the limit, one spacing fault, six V5
-  markers at the slices' east pin windows, and a static drop of 5.32% against
-  2% once the slices' own power is counted. Flat timing misses hold at the
-  request inputs by up to 16.3 ps at SS, so the neighbouring clocks may not be
-  early (section Clocks).
+- The top is not signed off. Its fourth build misses setup at SS by 16.7 ps on
+  two column paths to slice 7, has one slew of 323.6 ps against 320 in the
+  strip logic, and 12 routing faults (4 of them DRC markers on M4) beside nets
+  that the ECO step touched. Hold, the static drop and LVS pass, and flat
+  timing passes hold with 15.2 ps at the request inputs at SS.
 - The top's Liberty views read up to 17.1 ps of setup and 36.8 ps of hold
   better than flat timing at SS (section Hand-off views), so our comparison of
   the two fails. Until that is mended, chip integration times the block's ports
   from the hand-off SDC on the block's netlist and SPEF.
-- The late change's layout stage did not converge in routing, so its slice is
-  not signed off and its top sign-off has not been run (run record Late change:
-  layout stage on the base's routed slice).
+- The late change's slice is signed off. Its top was run once with the base
+  top's database and the late change's slice views, and is not signed off: the
+  configuration's frozen check needs a database of its own, and the top's GDS
+  still holds the base slice's layout (run record Late change: layout stage on
+  the base's routed slice).

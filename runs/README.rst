@@ -127,3 +127,30 @@ standard-cell area without taps and fill.
      - not recorded
      - router 1,381
      - not recorded
+   * - Late change, slice layout stage, masked compares, sign-off with --record
+     - ``late_change_layout.rst``
+     - GDS, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +4.0 (FF)
+     - not recorded
+     - router 0, deck clean
+     - 1,210
+   * - Top, fourth build, whole sign-off run
+     - ``srv6_encap_build4.rst``
+     - GDS, sign-off not passed
+     - -16.7
+     - -23.9
+     - +5.2 (FF)
+     - 0
+     - router 3 (sign-off 12), deck 4 M4.S.2
+     - 3,823
+   * - Late change, top on the base top's database, whole sign-off run
+     - ``late_change_layout.rst``
+     - sign-off not passed (frozen, lvs, levels, goals, and the base's misses)
+     - -16.7
+     - -23.9
+     - +5.2 (FF)
+     - 0
+     - as the fourth build
+     - 3,823

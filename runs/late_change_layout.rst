@@ -145,14 +145,43 @@ for record was reworded.
      - 0
    * - Sign-off
      - FAIL: routing, drc, lvs, electrical, record
-     - OPEN: 28 checks pass, record open
+     - PASS with --record (28 checks); OPEN on record before it
+
+Sign-off with --record
+----------------------
+
+``make -f eco/late_change.mk eco-slice-signoff ECO_SIGNOFF_FLAGS=--record``
+ran the whole sign-off of the late change's slice again and wrote its figures
+into ``runs/signoff.csv``::
+
+    SIGNOFF PASS encap_slice-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in that run, since it runs from the patched
+sources' root, outside the checkout; the base slice's runs compare the lock.
+
+Late change at the top
+----------------------
+
+``make -f eco/late_change.mk eco-top-signoff`` signs off the base top's
+database with the late change's slice views, from the patched sources' root.
+Its first run, on the fourth build of the top
+(``runs/srv6_encap_build4.rst``), gave::
+
+    SIGNOFF FAIL srv6_encap-eco (not signed off): 21 passed; failed: frozen, routing, drc, lvs, slack, electrical, levels, goals
+
+Slack, electrical, routing and the M4 markers of drc are the base top's own
+misses. The rest come from running the base top's files as the revision's: the
+frozen check refuses a start that is the final database itself ("frozen.start
+is the final layout itself"), so ``cells_moved`` is not measured (goals), and
+the top's GDS holds the base slice's layout, so LVS and DRC find the slice
+instance "not drawn as in its library" and the levels check finds no slice run
+that judged that GDS. The revision needs a top database and GDS of its own,
+written from the base top's with the late change's slice abstract and GDS in
+place of the base's. Benches, equivalence, mutants, the drop and the other
+checks passed.
 
 Not checked
 -----------
 
-The late change's top (``signoff/srv6_encap.eco.toml``) and its hand-off views
-were not run, and neither was the stage from a clean checkout. The repair step's
-blockages were exercised in one round, on two faults. The record check stays
-open: ``runs/signoff.csv`` has no row for the late change's slice yet, and its
-rows come from a run with ``--record``, which was not made. The sign-off copy of
-the sources now carries that file, which it lacked.
+The late change's top hand-off views, and the stage from a clean checkout. The
+repair step's blockages were exercised in one round, on two faults.

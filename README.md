@@ -22,36 +22,35 @@ the expander and beat registers in the east region.
 
 The slice partition is signed off: it goes from RTL to GDS and views with
 `make all`, and its whole sign-off run gives SIGNOFF PASS, recorded in
-`runs/signoff.csv`. The top, eight slices of eleven SRAMs in one column, goes to
-GDS and its views with `make top`. It is not signed off yet. Its third build
-(`runs/srv6_encap_build3.rst`) fixed each class of miss of the second at its
-cause: setup now passes in every mode and corner, LVS is clean, the router leaves
-no violation after the ECO step, and the ECO step routes only the nets that it
-touches. The misses that remain are listed in `signoff/pending` with their
-figures: hold in mode shift at one scan input by 2.8 ps, two slews in the strip
-logic, one corner spacing fault, six V5 spacing markers at the slices' east pin
-windows, and the static drop, which is 5.32% with each slice's own power against
-the top's 2%. Among our own checks, flat hold at the request inputs (-16.3 ps at
-SS), the summed drop and the comparison of the top's Liberty with flat timing
-(no arcs for the AXI ports) fail.
+`runs/signoff.csv`. The late change's slice (ECO revision) is signed off too:
+its scripted stage on the base's routed slice adds 86 cells, moves none and
+routes 247 nets again, and its whole run gives SIGNOFF PASS, also recorded
+(`runs/late_change_layout.rst`). The RTL is frozen at revision 9dfa125.
 
-The late change (ECO revision) exists as a patch in `eco/` with its model and
-bench changes, which pass at RTL, and as a scripted layout stage on the base's
-routed slice with its own sign-off configurations. Its layout stage's route did
-not converge (749 router violations after nine iterations), so the revision is
-not signed off. The RTL is frozen at revision 9dfa125.
+The top, eight slices of eleven SRAMs in one column, goes to GDS and its views
+with `make -f flow/top.mk top`. It is not signed off. Its fourth build
+(`runs/srv6_encap_build4.rst`) passes the static drop (1.88% against 2%), LVS
+and hold in both modes, and our own flat timing passes hold everywhere. The
+misses that remain are listed in `signoff/pending` with their figures: setup at
+SS by 16.7 ps on two column paths to slice 7, whose last segment was routed off
+M7, one slew of 323.6 ps against 320 in the strip logic, and 12 routing rule
+faults beside the nets that the ECO step touched. Among our own checks, flat
+setup (-12.8 ps on the same path) and the comparison of the top's Liberty views
+with flat timing fail (`runs/srv6_encap_liberty.rst`). The late change's top was
+run once and is not signed off: its configuration needs a database and GDS of
+its own with the late change's slice in them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | third build, ECO B, whole sign-off run (commit 7b33191): setup +22.8 ps (SS), hold +4.3 ps (FF) and +5.8 ps (SS) in mode func; hold -2.8 ps (FF) at one scan input in mode shift (miss, listed). Flat timing: setup +25.7 ps, hold -16.3 ps (SS) at the request inputs (miss, listed) | `runs/srv6_encap_build3.rst` |
-| Top clock | one insertion delay for all port registers, stated for chip integration | third build, sign-off: port registers at 551.1 ps mean at SS (447.5 TT, 386.6 FF) on `clk_core` and 588.5 ps on `clk_ctrl`, port skew 2.7 and 5.7 ps, clock-pin slew 27.1 ps at TT; target 551 / 448 / 387 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build3.rst`, `doc/integration.rst` |
+| Core clock, top | as above, slices by their routed views | fourth build, whole sign-off run: setup -16.7 ps (SS) at two column paths to slice 7 (miss, listed); hold passes in both modes. Flat timing: hold +15.2 ps (SS) and +4.1 ps (FF), setup -12.8 ps (miss, listed) | `runs/srv6_encap_build4.rst` |
+| Top clock | one insertion delay for all port registers, stated for chip integration | fourth build, sign-off: port registers at 558.8 ps mean at SS (454.1 TT, 392.5 FF) on `clk_core` and 596.6 ps on `clk_ctrl`, port skew 2.4 and 5.0 ps, clock-pin slew 27.6 ps at TT; target 559 / 454 / 393 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build4.rst`, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
 | Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,614 in the third build with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_build3.rst` |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,987 in the fourth build with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_build4.rst` |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.9% | `runs/encap_slice_grid.rst` |
 | Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | `runs/encap_slice_route.rst` |
@@ -60,8 +59,8 @@ not signed off. The RTL is frozen at revision 9dfa125.
 | SLVT share | at most 25% of cells | 0% | `scripts/check_slvt.tcl` |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 and clean | sign-off, `runs/encap_slice_grid.rst` |
 | Slice power | 3 mW per SRAM for analysis | 75.8 mW on the workload (estimate, typical-only SRAM views) | sign-off |
-| Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; third build 5.32% on VSS and 4.81% on VDD with each slice's power from its own run, 2.11% on VSS with the slices' Liberty power alone (misses, listed); summed 5.78% | sign-off, `scripts/check_ir_sum.py`, `runs/srv6_encap_build3.rst` |
-| Sign-off | SIGNOFF PASS at both levels, both revisions | slice SIGNOFF PASS; top's third build not signed off (slack, electrical, routing, ir, drc listed; LVS clean); late change's slice not signed off (route not converged), its top not run | `runs/signoff.csv`, `runs/srv6_encap_build3.rst`, `runs/late_change_layout.rst` |
+| Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; top 1.88% on VSS and 1.71% on VDD in the fourth build, with each slice's 75.8 mW from its own run; summed 2.34% | sign-off, `scripts/check_ir_sum.py`, `runs/srv6_encap_build4.rst` |
+| Sign-off | SIGNOFF PASS at both levels, both revisions | slice and late change's slice SIGNOFF PASS; top's fourth build not signed off (slack, electrical, routing listed; ir and LVS pass); late change's top not signed off | `runs/signoff.csv`, `runs/srv6_encap_build4.rst`, `runs/late_change_layout.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
