@@ -334,6 +334,39 @@ foreach line [split [read_file $report_dir/eco_electrical_before.rpt] \n] {
 }
 puts "eco: $slew_fixed drivers upsized for slew and load, [dict size $slew_nets] nets to route again"
 
+# Setup, column wires: a column segment far slower than the others was routed off
+# M7. Over slice 6 one took 165 ps to the next repeater's output, where the others
+# take 60 to 90, and no size mends a wire. This session read that path at +6.0 ps
+# and sign-off at -16.7 ps, so every path within eco_column_margin is searched. The
+# net into such a repeater gets a new route on M7 guides (below).
+set eco_column_stage_limit 120.0
+set eco_column_margin 40.0
+set column_wires 0
+foreach entry [failing_endpoints max slow $eco_column_margin] {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to [lindex $entry 0]] 0]
+  set previous ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output" || [$point_pin instance] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property $point arrival]
+    set name [get_full_name [$point_pin instance]]
+    if {$previous ne "" && [string match column_* $name] \
+        && $arrival - [lindex $previous 1] > $eco_column_stage_limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [lindex $previous 0]]]
+      if {![dict exists $slew_nets [$net getName]]} {
+        dict set slew_nets [$net getName] $net
+        incr column_wires
+        puts [format "eco: %s is routed again, %.1f ps to %s" [$net getName] \
+          [expr {$arrival - [lindex $previous 1]}] $name]
+      }
+    }
+    set previous [list $point_pin $arrival]
+  }
+}
+puts "eco: $column_wires slow column wires to route again"
+
 # Hold at FF: delay buffers in front of each failing endpoint, each about
 # eco_hold_step ps, while setup at SS on that endpoint keeps its margin
 set eco_hold_buffer BUFx2_ASAP7_75t_R
