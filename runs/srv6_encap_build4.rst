@@ -163,16 +163,37 @@ above). The whole sign-off run ``signoff run signoff/srv6_encap.toml -j 8
 
 Flat timing (``make -f flow/top.mk flat-timing-final``) now passes hold in both
 modes at both corners: +15.2 ps at SS from ``req_tag[94]`` into slice 5, where
-the third build read -16.3 ps, and +4.1 ps at FF on a path inside slice 1. It
-fails setup at SS by 12.8 ps on the same column path to slice 7 as sign-off.
+the third build read -16.3 ps, and +4.1 ps at FF on a path inside slice 1. On
+this first ECO run it failed setup at SS by 12.8 ps on the same column path to
+slice 7 as sign-off; after the second (below) it passes.
 
-Setup at slice 7. The path's eighth column segment, from the channel below
-slice 7 to the repeater above it at y = 859 um, takes 165 ps with 11.6 fF, where
-the other segments take 60 to 90 ps with 20 to 32 fF. Little capacitance and
-much delay mean a resistive route off M7. The ECO step gives M7 guides only to
-the column segments that it routes again, and it did not route this one. The
-fix for the next build is to find every column segment whose wire leaves M7
-over the slices and route it again on M7 guides in the ECO step.
+Setup at slice 7. On the path's eighth repeater the timer reads 165 ps from
+the seventh repeater's output, where the other segments take 60 to 90 ps: the
+wire into it, over slice 6 from y = 653 to 757 um, loads its driver with
+31.5 fF against about 20 fF for its neighbours, a route off M7. The same
+165.3 ps stood on the route step's database, before the ECO step. The ECO step
+gives M7 guides only to the column segments that it routes again, and its own
+session read this path at +6.0 ps, above its 5 ps margin, where sign-off read
+-16.7 ps.
+
+The ECO step now searches every path within 40 ps of setup for a column
+repeater whose stage takes over 120 ps, and routes the wire into it again on M7
+guides (``eco: column_gen_port_7_u_link_inst_data_32_6_output is routed again,
+165.3 ps to column_gen_port_7_u_link_inst_data_32_7``, and the same for
+``inst_data[29]``). The stage was run again on the route step's database (ECO
+C, 287 nets routed again, 12.8 min, 3 router violations as before)::
+
+    setup/func/SS 0.038765 ns (at least 0), gen_port[7].u_link.inst_index[0]$_DFF_P_/QN to u_slice_7/inst_index[0]
+
+Setup passes at SS with 38.8 ps, from -16.7 ps. Routing, drc and the one slew
+did not change. Flat timing on this database passes in both modes at both
+corners::
+
+    worst max slack of the flat design at slow: 27.4 ps, from u_slice_1/length_5$_DFF_P_/QN to u_slice_1/hdr_data[212]$_DFF_P_/D
+    worst min slack of the flat design at slow: 15.2 ps, from req_tag[94] to u_slice_5/tag_1[14]$_DFF_P_/D
+    PASS flat timing at slow in mode func
+    worst min slack of the flat design at fast: 4.1 ps, from u_slice_1/install_slab_words[95]$_DFF_P_/QN to u_slice_1/install_slab_words[33]$_DFF_P_/SI
+    PASS flat timing at fast in mode func
 
 Routing. The ECO step's route ended with 3 router violations (M3 spacing
 between ``net5301`` and the VSS via stack at x = 33.92 um, beside slice 0), and

@@ -29,23 +29,22 @@ routes 247 nets again, and its whole run gives SIGNOFF PASS, also recorded
 
 The top, eight slices of eleven SRAMs in one column, goes to GDS and its views
 with `make -f flow/top.mk top`. It is not signed off. Its fourth build
-(`runs/srv6_encap_build4.rst`) passes the static drop (1.88% against 2%), LVS
-and hold in both modes, and our own flat timing passes hold everywhere. The
-misses that remain are listed in `signoff/pending` with their figures: setup at
-SS by 16.7 ps on two column paths to slice 7, whose last segment was routed off
-M7, one slew of 323.6 ps against 320 in the strip logic, and 12 routing rule
-faults beside the nets that the ECO step touched. Among our own checks, flat
-setup (-12.8 ps on the same path) and the comparison of the top's Liberty views
-with flat timing fail (`runs/srv6_encap_liberty.rst`). The late change's top was
-run once and is not signed off: its configuration needs a database and GDS of
-its own with the late change's slice in them.
+(`runs/srv6_encap_build4.rst`) passes setup (+38.8 ps at SS), hold in both
+modes, the static drop (1.88% against 2%) and LVS, and our own flat timing
+passes in every mode and corner. The misses that remain are listed in
+`signoff/pending` with their figures: one slew of 323.6 ps against 320 in the
+strip logic, and 12 routing rule faults (4 of them DRC markers on M4) beside
+nets that the ECO step touched. Among our own checks, the comparison of the
+top's Liberty views with flat timing fails (`runs/srv6_encap_liberty.rst`). The
+late change's top was run once and is not signed off: its configuration needs a
+database and GDS of its own with the late change's slice in them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | fourth build, whole sign-off run: setup -16.7 ps (SS) at two column paths to slice 7 (miss, listed); hold passes in both modes. Flat timing: hold +15.2 ps (SS) and +4.1 ps (FF), setup -12.8 ps (miss, listed) | `runs/srv6_encap_build4.rst` |
+| Core clock, top | as above, slices by their routed views | fourth build, ECO C, sign-off: setup +38.8 ps (SS), hold +5.2 ps (FF) in both modes. Flat timing: setup +27.4 ps, hold +15.2 ps (SS) and +4.1 ps (FF) | `runs/srv6_encap_build4.rst` |
 | Top clock | one insertion delay for all port registers, stated for chip integration | fourth build, sign-off: port registers at 558.8 ps mean at SS (454.1 TT, 392.5 FF) on `clk_core` and 596.6 ps on `clk_ctrl`, port skew 2.4 and 5.0 ps, clock-pin slew 27.6 ps at TT; target 559 / 454 / 393 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build4.rst`, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
@@ -60,7 +59,7 @@ its own with the late change's slice in them.
 | Slice DRC and LVS | no marker beyond a stock block's | 0 and clean | sign-off, `runs/encap_slice_grid.rst` |
 | Slice power | 3 mW per SRAM for analysis | 75.8 mW on the workload (estimate, typical-only SRAM views) | sign-off |
 | Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; top 1.88% on VSS and 1.71% on VDD in the fourth build, with each slice's 75.8 mW from its own run; summed 2.34% | sign-off, `scripts/check_ir_sum.py`, `runs/srv6_encap_build4.rst` |
-| Sign-off | SIGNOFF PASS at both levels, both revisions | slice and late change's slice SIGNOFF PASS; top's fourth build not signed off (slack, electrical, routing listed; ir and LVS pass); late change's top not signed off | `runs/signoff.csv`, `runs/srv6_encap_build4.rst`, `runs/late_change_layout.rst` |
+| Sign-off | SIGNOFF PASS at both levels, both revisions | slice and late change's slice SIGNOFF PASS; top's fourth build not signed off (electrical, routing, drc listed; slack, ir and LVS pass); late change's top not signed off | `runs/signoff.csv`, `runs/srv6_encap_build4.rst`, `runs/late_change_layout.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
