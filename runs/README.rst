@@ -154,3 +154,12 @@ standard-cell area without taps and fill.
      - 0
      - as the fourth build
      - 3,823
+   * - Top, fourth build, ECO C, whole sign-off run
+     - ``srv6_encap_build4.rst``
+     - GDS, SIGNOFF OPEN (electrical, routing, drc, record listed)
+     - +38.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 3 (sign-off 12), deck 4 M4.S.2
+     - 3,823

@@ -186,7 +186,13 @@ C, 287 nets routed again, 12.8 min, 3 router violations as before)::
     setup/func/SS 0.038765 ns (at least 0), gen_port[7].u_link.inst_index[0]$_DFF_P_/QN to u_slice_7/inst_index[0]
 
 Setup passes at SS with 38.8 ps, from -16.7 ps. Routing, drc and the one slew
-did not change. Flat timing on this database passes in both modes at both
+did not change. The whole sign-off run on this database, with the pending rows
+of the remaining misses::
+
+    SIGNOFF OPEN srv6_encap (not signed off): 26 passed; open: routing, drc, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its drop (1.88% on VSS, 1.71% on VDD), LVS, clock figures and cell count equal
+the first run's. Flat timing on this database passes in both modes at both
 corners::
 
     worst max slack of the flat design at slow: 27.4 ps, from u_slice_1/length_5$_DFF_P_/QN to u_slice_1/hdr_data[212]$_DFF_P_/D
