@@ -23,6 +23,12 @@ LATE_STAGE_ENV := $(LATE_ENV) LATE_CHANGE_BASE_DB=$(LATE_OUT)/base/5_3_eco.odb \
   LATE_CHANGE_BASE_SPEF=$(LATE_OUT)/base/final.spef LATE_CHANGE_BASE_CHAINS=$(LATE_OUT)/base/scan_chains.txt
 LATE_RTL := designs/encap_slice.json $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 
+# The late change's rows of the record go back into runs/signoff.csv beside the
+# rows that other runs wrote there meanwhile
+late_record = awk -F, -v name=$(1) 'FNR == 1 { if (NR == 1) print; next } NR == FNR && $$1 != name { print } \
+  NR != FNR && $$1 == name { print }' runs/signoff.csv $(ECO_SRC)/runs/signoff.csv > runs/signoff.csv.new \
+  && mv runs/signoff.csv.new runs/signoff.csv
+
 # A tool run with its log, and its wall time and peak memory in times.txt; on failure
 # the log's end is shown
 late_run = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(LATE_LOGS)/times.txt env $(1) > $(LATE_LOGS)/$(2).log 2>&1 \
@@ -129,23 +135,46 @@ eco-scan-catch: $(LATE_OUT)/final.odb
 
 # Sign-off of the late change's slice, from the patched sources' root, which holds the
 # late change's RTL, benches and vectors, and the recorded figures that its record
-# check compares with
+# check compares with. The layout is copied under that root too, since the run
+# records the hashes of its inputs there only, and the top's levels check looks for
+# the slice's GDS among them.
 eco-slice-signoff: eco-src
 	cp signoff/encap_slice.eco.toml signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
-	mkdir -p $(ECO_SRC)/runs
+	mkdir -p $(ECO_SRC)/runs $(ECO_SRC)/build/encap_slice/base
+	cp $(LATE_OUT)/final.odb $(LATE_OUT)/final.gds $(LATE_OUT)/synth.v $(ECO_SRC)/build/encap_slice/
+	cp $(LATE_OUT)/base/final.odb $(ECO_SRC)/build/encap_slice/base/
 	cp runs/signoff.csv $(ECO_SRC)/runs/
-	cd $(ECO_SRC) && signoff run signoff/encap_slice.eco.toml -D layout=$(LATE_ROOT) -j $(ECO_PD_THREADS) \
+	cd $(ECO_SRC) && signoff run signoff/encap_slice.eco.toml -D layout=build/encap_slice -j $(ECO_PD_THREADS) \
 	  --out $(abspath $(ECO_PD_OUT))/signoff $(ECO_SIGNOFF_FLAGS)
-	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv
+	$(call late_record,encap_slice-eco)
 
-# Sign-off of the late change's top: the base top's database with the late change's
-# slice views, GDS and slice sign-off run, from the patched sources' root
+# The late change's top: the base top's final layout on the late change's slice
+# abstract, and its GDS with the late change's slice GDS
+LATE_TOP_BASE := build/srv6_encap
+LATE_TOP_OUT := $(ECO_PD_OUT)/srv6_encap
+LATE_TOP_LOGS := $(abspath $(LATE_TOP_OUT))/logs
+LATE_TOP_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=flow/top_settings.tcl OUT=$(LATE_TOP_OUT) \
+  SLICE_VIEWS=$(LATE_OUT)/views
+late_top_run = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(LATE_TOP_LOGS)/times.txt env $(1) > $(LATE_TOP_LOGS)/$(2).log 2>&1 \
+  || { tail -n 30 $(LATE_TOP_LOGS)/$(2).log; exit 1; }
+
+.PHONY: eco-top
+eco-top: $(LATE_TOP_OUT)/final.gds
+$(LATE_TOP_OUT)/final.odb: $(LATE_TOP_BASE)/final.odb $(LATE_OUT)/views/encap_slice.lef flow/scripts/late_change_top.tcl
+	mkdir -p $(LATE_TOP_LOGS)
+	$(call late_top_run,$(LATE_TOP_ENV) LATE_TOP_BASE_DB=$(LATE_TOP_BASE)/final.odb $(LATE_OPENROAD) flow/scripts/late_change_top.tcl,6_1_late_change_top)
+	grep '^late change top' $(LATE_TOP_LOGS)/6_1_late_change_top.log
+$(LATE_TOP_OUT)/final.gds: $(LATE_TOP_OUT)/final.odb $(LATE_OUT)/views/encap_slice.gds flow/scripts/stream.sh
+	$(call late_top_run,$(LATE_TOP_ENV) flow/scripts/stream.sh,6_2_gds)
+
+# Sign-off of the late change's top: its own database and GDS with the late change's
+# slice views and slice sign-off run, from the patched sources' root
 .PHONY: eco-top-signoff
-eco-top-signoff: eco-src
+eco-top-signoff: eco-src eco-top
 	cp signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
 	mkdir -p $(ECO_SRC)/runs
 	cp runs/signoff.csv $(ECO_SRC)/runs/
-	cd $(ECO_SRC) && signoff run signoff/srv6_encap.eco.toml -D base=$(CURDIR) -D slice=$(LATE_ROOT) \
+	cd $(ECO_SRC) && signoff run signoff/srv6_encap.eco.toml -D base=$(CURDIR) -D top=$(abspath $(LATE_TOP_OUT)) -D slice=$(LATE_ROOT) \
 	  -D slice_signoff=$(abspath $(ECO_PD_OUT))/signoff -j $(ECO_PD_THREADS) \
 	  --out $(abspath $(ECO_PD_OUT))/signoff_top $(ECO_SIGNOFF_FLAGS)
-	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv
+	$(call late_record,srv6_encap-eco)

@@ -27,7 +27,7 @@ TOP_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=flow/top_settings
 # the log's end is shown
 top_run = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(TOP_LOGS)/times.txt env $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 30 $(TOP_LOGS)/$(2).log; exit 1; }
 
-.PHONY: top-synth slice-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds \
+.PHONY: top-synth slice-views top-floorplan top-place top-cts top-grt top-route top-eco top-repair top-final top-gds \
   top-final-report top-views top flat-timing flat-timing-final FORCE
 FORCE:
 
@@ -43,8 +43,10 @@ top_place_inputs := $(TOP_COMMON) flow/scripts/top_place.tcl constraints/$(TOP).
 top_cts_inputs := $(TOP_COMMON) flow/scripts/top_cts.tcl flow/scripts/top_hold.tcl constraints/$(TOP).shift.sdc constraints/$(TOP).func.sdc $(SLICE_LIBS) $(SLICE_VIEWS)/encap_slice_slow.insertion
 top_grt_inputs := $(TOP_COMMON) flow/scripts/top_grt.tcl constraints/$(TOP).func.sdc
 top_route_inputs := $(TOP_COMMON) flow/scripts/top_route.tcl
-top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_shift.tcl \
+top_eco_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_shift.tcl flow/scripts/route_hold.tcl \
   constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+top_repair_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco_repair.tcl flow/scripts/route_hold.tcl \
+  constraints/$(TOP).func.sdc
 top_final_inputs := $(TOP_COMMON) flow/scripts/fill.tcl
 top_gds_inputs := flow/settings.tcl flow/top_settings.tcl flow/scripts/stream.sh $(SLICE_VIEWS)/encap_slice.gds
 top_final_report_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/final_report.tcl constraints/$(TOP).func.sdc
@@ -136,10 +138,38 @@ $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/top_eco.sha256
 	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_eco_shift.tcl,5_3_eco_shift)
 	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_eco.tcl,5_3_eco)
 
+# Last slews and rule faults. The check lists the faults that the routed top does
+# not have and those against a supply net, and fails while there are any; the
+# repair resizes drivers over their slew limit and routes the faults' nets again.
+top-repair: $(TOP_OUT)/5_4_repair.odb
+REPAIR_ENV := $(TOP_ENV) REPAIR_STEP=check REPAIR_CHECK_BASE=$(TOP_OUT)/reports/repair_base.rpt
+$(TOP_OUT)/reports/repair_base.rpt: $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/top_repair.sha256
+	$(call top_run,$(TOP_ENV) REPAIR_STEP=check REPAIR_CHECK_DB=$(TOP_OUT)/5_2_route.odb \
+	  REPAIR_CHECK_REPORT=$@ $(TOP_OPENROAD) flow/scripts/top_eco_repair.tcl,5_4_check_base)
+$(TOP_OUT)/5_4_repair.odb: $(TOP_OUT)/5_3_eco.odb $(TOP_OUT)/reports/repair_base.rpt $(TOP_OUT)/top_repair.sha256
+	cp $(TOP_OUT)/5_3_eco.odb $(TOP_OUT)/5_4_repair_in.odb
+	for round in 0 1 2 3; do \
+	  rm -f $(TOP_OUT)/reports/repair_check_$$round.rpt.targets; \
+	  /usr/bin/time -f "5_4_check_$$round %e s %M kB" -a -o $(TOP_LOGS)/times.txt env $(REPAIR_ENV) \
+	    REPAIR_CHECK_DB=$(TOP_OUT)/5_4_repair_in.odb REPAIR_CHECK_REPORT=$(TOP_OUT)/reports/repair_check_$$round.rpt \
+	    $(TOP_OPENROAD) flow/scripts/top_eco_repair.tcl > $(TOP_LOGS)/5_4_check_$$round.log 2>&1; \
+	  status=$$?; \
+	  grep '^repair check' $(TOP_LOGS)/5_4_check_$$round.log | tail -n 12; \
+	  grep -q '^repair check: .* faults not in' $(TOP_LOGS)/5_4_check_$$round.log || { tail -n 20 $(TOP_LOGS)/5_4_check_$$round.log; exit 1; }; \
+	  if [ $$status -eq 0 ] && [ $$round -gt 0 ]; then mv $(TOP_OUT)/5_4_repair_in.odb $@; exit 0; fi; \
+	  if [ $$round -eq 3 ]; then echo "repair: rule faults left after three repairs"; exit 1; fi; \
+	  $(call top_run,$(TOP_ENV) EXTRACT_ODB=$(TOP_OUT)/5_4_repair_in.odb EXTRACT_SPEF=$(TOP_OUT)/5_4_repair_in.spef \
+	    $(TOP_OPENROAD) flow/scripts/extract.tcl,5_4_extract_$$round); \
+	  $(call top_run,$(TOP_ENV) REPAIR_STEP=repair REPAIR_DB=$(TOP_OUT)/5_4_repair_in.odb REPAIR_SPEF=$(TOP_OUT)/5_4_repair_in.spef \
+	    REPAIR_TARGETS=$(TOP_OUT)/reports/repair_check_$$round.rpt.targets REPAIR_OUT=$(TOP_OUT)/5_4_repair_in.odb \
+	    $(TOP_OPENROAD) flow/scripts/top_eco_repair.tcl,5_4_repair_$$round); \
+	  grep '^repair' $(TOP_LOGS)/5_4_repair_$$round.log | grep -v ' as ' ; \
+	done
+
 # Fill, GDS with the slice's own GDS, and the final figures
 top-final: $(TOP_OUT)/final.odb
-$(TOP_OUT)/final.odb: $(TOP_OUT)/5_3_eco.odb $(TOP_OUT)/top_final.sha256
-	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/fill.tcl,6_1_fill)
+$(TOP_OUT)/final.odb: $(TOP_OUT)/5_4_repair.odb $(TOP_OUT)/top_final.sha256
+	$(call top_run,$(TOP_ENV) FILL_DB=$(TOP_OUT)/5_4_repair.odb $(TOP_OPENROAD) flow/scripts/fill.tcl,6_1_fill)
 top-gds: $(TOP_OUT)/final.gds
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/top_gds.sha256
 	$(call top_run,$(TOP_ENV) flow/scripts/stream.sh,6_2_gds)

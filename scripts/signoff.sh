@@ -1,37 +1,73 @@
 #!/usr/bin/env bash
-# Sign-off of both levels from a clean checkout: each level built to GDS and its
-# views, the sign-off command on each, and our own checks of what it does not measure.
+# Sign-off of both levels in both revisions from a clean checkout: each level built
+# to GDS and its views, the sign-off command on each, and our own checks of what it
+# does not measure. SIGNOFF_FLAGS goes to every sign-off run (--record, --release).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
+flags=${SIGNOFF_FLAGS:-}
 out=build/signoff
-mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+eco=build/eco
+mkdir -p "$out/steps"
+rm -f "$out"/steps/*
 
+# A step's verdict goes to a file, so that steps run beside each other count too
 step() {
     local name=$1
     shift
     echo "== $name: $*"
+    local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
-        echo "== $name: passed"
+        echo passed > "$out/steps/$name"
+        echo "== $name: passed in $(( (SECONDS - start) / 60 )) min"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "== $name: FAILED"
+        echo failed > "$out/steps/$name"
+        echo "== $name: FAILED in $(( (SECONDS - start) / 60 )) min"
     fi
 }
 
-# Both levels to GDS and views; the top needs the slice's views
-step slice-build make all
-step top-build make top
+# A group of steps beside the main line, with its output in a log of its own
+beside() {
+    local name=$1
+    shift
+    "$@" > "$out/$name.log" 2>&1 &
+}
 
-# The sign-off command on each level, every check
-step slice-signoff signoff run signoff/encap_slice.toml -j "$cores" --out "$out/encap_slice"
-step top-signoff signoff run signoff/srv6_encap.toml -j "$cores" --out "$out/srv6_encap"
+slice_signoff() {
+    # shellcheck disable=SC2086
+    signoff run signoff/encap_slice.toml -j 4 --out "$out/encap_slice" $flags
+}
+
+top_signoff() {
+    # shellcheck disable=SC2086
+    signoff run signoff/srv6_encap.toml -j "$cores" --out "$out/srv6_encap" $flags
+}
+
+late_change_slice() {
+    step late-change-slice make -f eco/late_change.mk eco-slice ECO_PD_OUT=$eco ECO_PD_THREADS=4
+    step late-change-slice-signoff make -f eco/late_change.mk eco-slice-signoff ECO_PD_OUT=$eco ECO_PD_THREADS=4 \
+        ECO_SIGNOFF_FLAGS="$flags"
+}
+
+late_change_top() {
+    step late-change-top-signoff make -f eco/late_change.mk eco-top-signoff ECO_PD_OUT=$eco ECO_PD_THREADS=6 \
+        ECO_SIGNOFF_FLAGS="$flags"
+}
+
+# The slice to GDS and views. Its sign-off and the late change's slice run beside
+# the top's build, which needs only the slice's views.
+step slice-build make all
+beside slice-signoff step slice-signoff slice_signoff
+beside late-change-slice late_change_slice
+step top-build make top
+wait
+
+# The top's sign-off in both revisions, beside each other
+beside late-change-top late_change_top
+step top-signoff top_signoff
+wait
+cat "$out"/slice-signoff.log "$out"/late-change-slice.log "$out"/late-change-top.log | grep -E '^(==|SIGNOFF)'
 
 # Own checks
 step flat-timing make flat-timing-final
@@ -46,9 +82,12 @@ step slice-floorplan make check-floorplan
 step counter-bench make counter-bench
 step counter-proof sby -f -d build/own_checks/event_counter tests/formal/event_counter.sby
 step ir-sum python3 scripts/check_ir_sum.py "$out/encap_slice/report.json" "$out/srv6_encap/report.json"
+step ir-sum-late-change python3 scripts/check_ir_sum.py "$eco/signoff/report.json" "$eco/signoff_top/report.json"
 
-echo "signoff: $passed passed, $failed failed"
+passed=$(grep -lx passed "$out"/steps/* | wc -l)
+failed=$(grep -lx failed "$out"/steps/* | wc -l)
+echo "signoff: $passed passed, $failed failed in $(( SECONDS / 60 )) min"
 if [ "$failed" -ne 0 ]; then
-    echo "signoff: failed steps:$failures"
+    echo "signoff: failed steps: $(grep -lx failed "$out"/steps/* | xargs -n1 basename | tr '\n' ' ')"
     exit 1
 fi

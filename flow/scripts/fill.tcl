@@ -1,6 +1,11 @@
 source flow/scripts/load.tcl
 
-read_db $out_dir/5_3_eco.odb
+# The top's last repair writes a database of its own
+set fill_db $out_dir/5_3_eco.odb
+if {[info exists ::env(FILL_DB)]} {
+  set fill_db $::env(FILL_DB)
+}
+read_db $fill_db
 
 # Every row filled around the cells and taps
 filler_placement $fill_cells
