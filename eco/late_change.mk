@@ -167,6 +167,43 @@ $(LATE_TOP_OUT)/final.odb: $(LATE_TOP_BASE)/final.odb $(LATE_OUT)/views/encap_sl
 $(LATE_TOP_OUT)/final.gds: $(LATE_TOP_OUT)/final.odb $(LATE_OUT)/views/encap_slice.gds flow/scripts/stream.sh
 	$(call late_top_run,$(LATE_TOP_ENV) flow/scripts/stream.sh,6_2_gds)
 
+# Hand-off views of the late change's top, made as the base top's are, with the
+# late change's slice views. The top's own parasitics are the base top's, since the
+# late change leaves the top's wires as they are.
+LATE_TOP_VIEWS := $(LATE_TOP_OUT)/views
+.PHONY: eco-top-views eco-handoff
+eco-top-views: $(LATE_TOP_VIEWS)/srv6_encap.lef
+$(LATE_TOP_VIEWS)/srv6_encap.lef: $(LATE_TOP_OUT)/final.gds $(LATE_TOP_BASE)/final.spef flow/scripts/abstract.tcl \
+  flow/scripts/top_view_timing.tcl constraints/srv6_encap.func.sdc constraints/srv6_encap.shift.sdc
+	mkdir -p $(LATE_TOP_VIEWS)
+	cp $(LATE_TOP_BASE)/final.spef $(LATE_TOP_OUT)/final.spef
+	for corner in slow fast typical; do \
+	  $(call late_top_run,$(LATE_TOP_ENV) CORNER=$$corner VIEW_DB=$(LATE_TOP_OUT)/final.odb VIEW_SPEF=$(LATE_TOP_OUT)/final.spef \
+	    VIEWS=$(LATE_TOP_VIEWS) PARASITICS=$(LATE_TOP_VIEWS) VIEW_TIMING=flow/scripts/top_view_timing.tcl \
+	    $(LATE_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
+	done
+	grep -h '^view timing' $(LATE_TOP_LOGS)/7_views_*.log
+	cp $(LATE_TOP_OUT)/final.gds $(LATE_TOP_VIEWS)/srv6_encap.gds
+	cp $(LATE_TOP_OUT)/final.spef $(LATE_TOP_VIEWS)/srv6_encap.spef
+	cp constraints/srv6_encap.func.sdc constraints/srv6_encap.shift.sdc $(LATE_TOP_VIEWS)/
+
+# Hand-off to chip integration of the late change's revision, as the base's
+# (flow/top.mk, handoff)
+LATE_HANDOFF := build/handoff/eco
+eco-handoff: $(LATE_TOP_VIEWS)/srv6_encap.lef
+	rm -rf $(LATE_HANDOFF)
+	mkdir -p $(LATE_HANDOFF)
+	cp $(LATE_TOP_VIEWS)/srv6_encap.gds $(LATE_TOP_VIEWS)/srv6_encap.lef $(LATE_TOP_VIEWS)/srv6_encap.v $(LATE_HANDOFF)/
+	for corner in slow typical fast; do \
+	  cp $(LATE_TOP_VIEWS)/srv6_encap_$$corner.lib $(LATE_HANDOFF)/; \
+	  cp $(LATE_TOP_VIEWS)/srv6_encap.$$corner.spef $(LATE_HANDOFF)/; \
+	done
+	for mode in func shift; do \
+	  $(call late_top_run,$(LATE_TOP_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=$(LATE_HANDOFF)/srv6_encap.$$mode.sdc \
+	    $(LATE_OPENROAD) scripts/write_handoff_sdc.tcl,8_handoff_sdc_$$mode); \
+	done
+	python3 scripts/manifest.py $(LATE_HANDOFF) eco
+
 # Sign-off of the late change's top: its own database and GDS with the late change's
 # slice views and slice sign-off run, from the patched sources' root
 .PHONY: eco-top-signoff

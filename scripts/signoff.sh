@@ -69,6 +69,10 @@ step top-signoff top_signoff
 wait
 cat "$out"/slice-signoff.log "$out"/late-change-slice.log "$out"/late-change-top.log | grep -E '^(==|SIGNOFF)'
 
+# Hand-off views of both revisions
+step handoff-base make handoff HANDOFF_REVISION=base
+step handoff-late-change make -f eco/late_change.mk eco-handoff ECO_PD_OUT=$eco ECO_PD_THREADS=4
+
 # Own checks
 step flat-timing make flat-timing-final
 step liberty-compare make liberty-compare
