@@ -473,10 +473,11 @@ model and bench level, section Results.
 Hand-off views
 --------------
 
-``make -f flow/top.mk handoff HANDOFF_REVISION=base`` writes one revision's
-views to ``build/handoff/base/``, taken from the top's final database, and
-another value of ``HANDOFF_REVISION`` names the folder of another revision.
-The target has not yet been run on a signed-off top.
+``make -f flow/top.mk handoff HANDOFF_REVISION=base`` writes the base
+revision's views to ``build/handoff/base/``, taken from the top's final
+database. ``make -f eco/late_change.mk eco-handoff`` writes the late change's
+to ``build/handoff/eco/`` in the same way, from the late change's top database
+with the late change's slice views. ``make signoff`` writes both.
 
 .. list-table::
    :header-rows: 1

@@ -20,24 +20,29 @@ the expander and beat registers in the east region.
 
 ## Status
 
-The slice partition is signed off: it goes from RTL to GDS and views with
-`make all`, and its whole sign-off run gives SIGNOFF PASS, recorded in
-`runs/signoff.csv`. The late change's slice (ECO revision) is signed off too:
-its scripted stage on the base's routed slice adds 86 cells, moves none and
-routes 247 nets again, and its whole run gives SIGNOFF PASS, also recorded
+Both levels are signed off in both revisions. Each whole sign-off run gave
+SIGNOFF PASS, and its figures are in `runs/signoff.csv`:
+
+| Level | Revision | Run | Result |
+|---|---|---|---|
+| `encap_slice` | base | `signoff run signoff/encap_slice.toml --record` | SIGNOFF PASS, 28 checks |
+| `encap_slice` | late change | `make -f eco/late_change.mk eco-slice-signoff ECO_SIGNOFF_FLAGS=--record` | SIGNOFF PASS, 28 checks |
+| `srv6_encap` | base | `signoff run signoff/srv6_encap.toml --record`, fourth build with its repair stage, commit fb058b2 | SIGNOFF PASS, 29 checks |
+| `srv6_encap` | late change | `make -f eco/late_change.mk eco-top-signoff ECO_SIGNOFF_FLAGS=--record`, commit fb058b2 | SIGNOFF PASS, 29 checks |
+
+The top's fourth build (`runs/srv6_encap_build4.rst`) and its repair stage
+(`runs/srv6_encap_repair.rst`) took the last slew and the 12 routing faults
+away. The late change's top is the base top's layout on the late change's
+slice abstract and GDS, with nothing at the top placed or routed again
 (`runs/late_change_layout.rst`). The RTL is frozen at revision 9dfa125.
 
-The top, eight slices of eleven SRAMs in one column, goes to GDS and its views
-with `make -f flow/top.mk top`. It is not signed off. Its fourth build
-(`runs/srv6_encap_build4.rst`) passes setup (+38.8 ps at SS), hold in both
-modes, the static drop (1.88% against 2%) and LVS, and our own flat timing
-passes in every mode and corner. The misses that remain are listed in
-`signoff/pending` with their figures: one slew of 323.6 ps against 320 in the
-strip logic, and 12 routing rule faults (4 of them DRC markers on M4) beside
-nets that the ECO step touched. Among our own checks, the comparison of the
-top's Liberty views with flat timing fails (`runs/srv6_encap_liberty.rst`). The
-late change's top was run once and is not signed off: its configuration needs a
-database and GDS of its own with the late change's slice in them.
+These top runs judged the top built in the working build folder, in which the
+global route stage had been made before the slice's last views, since that
+stage's stamp leaves out the slice's Liberty views. A whole `make signoff` from
+an empty build folder has not yet completed, and release 1.0 is not yet
+stated. Among our own checks, the comparison of the top's Liberty views with
+flat timing fails (`runs/srv6_encap_liberty.rst`); the others pass.
+`signoff/pending` lists no open item.
 
 ## Targets and results
 
