@@ -36,11 +36,12 @@ away. The late change's top is the base top's layout on the late change's
 slice abstract and GDS, with nothing at the top placed or routed again
 (`runs/late_change_layout.rst`). The RTL is frozen at revision 9dfa125.
 
-These top runs judged the top built in the working build folder, in which the
-global route stage had been made before the slice's last views, since that
-stage's stamp leaves out the slice's Liberty views. A whole `make signoff` from
-an empty build folder has not yet completed, and release 1.0 is not yet
-stated. Among our own checks, the comparison of the top's Liberty views with
+These top runs judged the top as built stage by stage in the working build
+folder. A whole `make signoff` from an empty build folder has not yet
+completed, and release 1.0 is not yet stated. Its build of the slice gave the
+same DEF as the working folder's, but its top placement differs from the
+working folder's by up to 0.1 ps on some paths, and its global route's repair
+by more, so its top is a layout of its own. Among our own checks, the comparison of the top's Liberty views with
 flat timing fails (`runs/srv6_encap_liberty.rst`); the others pass.
 `signoff/pending` lists no open item.
 
