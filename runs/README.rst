@@ -163,3 +163,21 @@ standard-cell area without taps and fill.
      - 0
      - router 3 (sign-off 12), deck 4 M4.S.2
      - 3,823
+   * - Top, fourth build, repair stage, whole sign-off run with --record
+     - ``srv6_encap_repair.rst``
+     - GDS, SIGNOFF PASS
+     - +38.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,823
+   * - Late change, top on its own database, whole sign-off run with --record
+     - ``late_change_layout.rst``
+     - GDS, SIGNOFF PASS
+     - +38.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,823

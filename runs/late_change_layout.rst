@@ -180,8 +180,37 @@ written from the base top's with the late change's slice abstract and GDS in
 place of the base's. Benches, equivalence, mutants, the drop and the other
 checks passed.
 
+The revision now has a top of its own. ``make -f eco/late_change.mk eco-top``
+reads the base top's final database, reads the late change's slice abstract
+into a library of its own, checks that its outline and every pin shape equal
+the base slice's, and puts the eight slice instances on it
+(``flow/scripts/late_change_top.tcl``). The GDS is streamed from that
+database with the late change's slice GDS. Nothing at the top is placed or
+routed again::
+
+    late change top: 8 slice instances on the late change's abstract
+
+The slice's sign-off now runs on a copy of its layout under the patched
+sources' root, since a run records the hashes of its inputs only for files
+there, and the top's levels check looks for the slice's GDS among them. On the
+fourth build with its repair stage (run record Fourth build of the top: repair
+stage), ``make -f eco/late_change.mk eco-top-signoff
+ECO_SIGNOFF_FLAGS=--record`` at commit fb058b2 gave::
+
+    PASS  frozen       5 of 5 items passed, 103 s
+    PASS  lvs          7 of 7 items passed, 520 s
+    PASS  drc          3 of 3 items passed, 5619 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS srv6_encap-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup is +38.7 ps at SS and hold +5.2 ps at FF, as in the base top, and the
+goals read no cell added or moved at the top. ``make -f eco/late_change.mk
+eco-handoff`` wrote the revision's hand-off folder with 11 files.
+
 Not checked
 -----------
 
-The late change's top hand-off views, and the stage from a clean checkout. The
-repair step's blockages were exercised in one round, on two faults.
+The stage from a clean checkout. The repair step's blockages were exercised in
+one round, on two faults. The late change's top Liberty views were not compared
+with flat timing.
