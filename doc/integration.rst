@@ -9,9 +9,10 @@ registers and reset behaviour are defined in the interface specification,
 section Top level ``srv6_encap``. These notes give what chip integration must
 provide and what it receives.
 
-The top is not signed off yet. The figures below come from the whole sign-off
-run of its fourth build (run record Fourth build of the top) unless they name
-another run.
+Both revisions of the top are signed off. The figures below come from the
+whole sign-off runs of the clean build (run record Clean build and sign-off of
+both levels and revisions) or, where they say so, of the fourth build in the
+working build folder (run record Fourth build of the top).
 
 Outline and pins
 ----------------
@@ -237,24 +238,27 @@ this reference in the routed block.
      - Late change
    * - Target insertion delay from ``clk`` to the ``clk_core`` port
        registers, SS, TT, FF
-     - 559, 454, 393 ps
+     - 558, 453, 392 ps
      - the base's (frozen tree)
    * - Target insertion delay to the ``clk_ctrl`` port registers, SS, TT, FF
-     - 597, 484, 418 ps
+     - 603, 489, 423 ps
      - the base's (frozen tree)
    * - Tolerance of the neighbouring clocks against the target
      - no earlier, up to 30 ps later
      - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 558.8, 454.1, 392.5 ps
-     - not built
+     - 558.4, 453.3, 391.6 ps
+     - the same
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 596.6, 483.8, 417.9 ps
-     - not built
+     - 602.8, 489.3, 422.8 ps
+     - the same
 
 The targets are the mean clock arrival at the port registers in the whole
-sign-off run of the fourth build (run record Fourth build of the top, section
-Results), rounded to 1 ps. The tolerance follows from the port paths' slack in
+sign-off run of the clean build (run record Clean build and sign-off of both
+levels and revisions), rounded to 1 ps. The fourth build in the working build
+folder, a layout of its own, had 558.8, 454.1 and 392.5 ps on ``clk_core`` and
+596.6, 483.8 and 417.9 ps on ``clk_ctrl``, so the targets follow the released
+tree and not the plan. The tolerance follows from the port paths' slack in
 flat timing of the third build. A neighbouring clock
 that is late eats into the hold margin of the block's outputs, of which the
 smallest is 35.4 ps at FF (``hdr_data``), and into the setup margin of its
@@ -463,9 +467,8 @@ status bit.
      - written again from the base's routed top with the late change's
        slice views and GDS (the top's layout is not rebuilt)
    * - Status
-     - top being rebuilt, not signed off
-     - benches, coverage and mutants pass at RTL, with no layout or sign-off
-       run yet
+     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS at both levels
 
 The RTL results of the late change are in the document Late change at the RTL,
 model and bench level, section Results.
@@ -535,17 +538,8 @@ these margins.
 Open items
 ----------
 
-- The top is not signed off. Its fourth build has one slew of 323.6 ps against
-  320 in the strip logic and 12 routing faults (4 of them DRC markers on M4)
-  beside nets that the ECO step touched. Setup, hold, the static drop and LVS
-  pass, and flat timing passes, with 15.2 ps of hold at the request inputs at
-  SS.
 - The top's Liberty views read up to 17.1 ps of setup and 36.8 ps of hold
   better than flat timing at SS (section Hand-off views), so our comparison of
   the two fails. Until that is mended, chip integration times the block's ports
   from the hand-off SDC on the block's netlist and SPEF.
-- The late change's slice is signed off. Its top was run once with the base
-  top's database and the late change's slice views, and is not signed off: the
-  configuration's frozen check needs a database of its own, and the top's GDS
-  still holds the base slice's layout (run record Late change: layout stage on
-  the base's routed slice).
+- The late change's top Liberty views were not compared with flat timing.

@@ -20,52 +20,53 @@ the expander and beat registers in the east region.
 
 ## Status
 
-Both levels are signed off in both revisions. Each whole sign-off run gave
-SIGNOFF PASS, and its figures are in `runs/signoff.csv`:
+Both levels are signed off in both revisions. `make signoff` was run in a
+fresh clone with an empty build folder: it built the slice, the top and the
+late change's slice and top, and each whole sign-off run on that build gave
+SIGNOFF PASS. Its figures are in `runs/signoff.csv`, and the run and how it
+went are in `runs/clean_build.rst`.
 
-| Level | Revision | Run | Result |
+| Level | Revision | Sign-off run of the clean build | Release run |
 |---|---|---|---|
-| `encap_slice` | base | `signoff run signoff/encap_slice.toml --record` | SIGNOFF PASS, 28 checks |
-| `encap_slice` | late change | `make -f eco/late_change.mk eco-slice-signoff ECO_SIGNOFF_FLAGS=--record` | SIGNOFF PASS, 28 checks |
-| `srv6_encap` | base | `signoff run signoff/srv6_encap.toml --record`, fourth build with its repair stage, commit fb058b2 | SIGNOFF PASS, 29 checks |
-| `srv6_encap` | late change | `make -f eco/late_change.mk eco-top-signoff ECO_SIGNOFF_FLAGS=--record`, commit fb058b2 | SIGNOFF PASS, 29 checks |
+| `encap_slice` | base | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
+| `encap_slice` | late change | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
+| `srv6_encap` | base | SIGNOFF PASS, 29 checks | started, not finished at this commit |
+| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | started, not finished at this commit |
 
-The top's fourth build (`runs/srv6_encap_build4.rst`) and its repair stage
-(`runs/srv6_encap_repair.rst`) took the last slew and the 12 routing faults
-away. The late change's top is the base top's layout on the late change's
-slice abstract and GDS, with nothing at the top placed or routed again
-(`runs/late_change_layout.rst`). The RTL is frozen at revision 9dfa125.
+Release 1.0 is not yet stated: it waits for the top's release runs.
 
-These top runs judged the top as built stage by stage in the working build
-folder. A whole `make signoff` from an empty build folder has not yet
-completed, and release 1.0 is not yet stated. Its build of the slice gave the
-same DEF as the working folder's, but its top placement differs from the
-working folder's by up to 0.1 ps on some paths, and its global route's repair
-by more, so its top is a layout of its own. Among our own checks, the comparison of the top's Liberty views with
-flat timing fails (`runs/srv6_encap_liberty.rst`); the others pass.
-`signoff/pending` lists no open item.
+`signoff/pending` lists no open item. Among our own checks, the comparison of
+the top's Liberty views with flat timing fails (`runs/srv6_encap_liberty.rst`):
+the views read the slices' request and header ports more optimistically than
+flat timing, and chip integration signs off the block's ports from the hand-off
+constraints until that is mended. Flat timing of the clean build's top also fails: hold at SS is -2.5 ps in mode func and -5.8 ps in mode shift, from `req_valid[5]` into slice 5's header stage, which the slice's Liberty view reads as passing. The fourth build in the working folder passed it with 15.2 ps. The other own checks are listed in `runs/clean_build.rst`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off: setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | `runs/encap_slice_grid.rst` |
-| Core clock, top | as above, slices by their routed views | fourth build, ECO C, sign-off: setup +38.8 ps (SS), hold +5.2 ps (FF) in both modes. Flat timing: setup +27.4 ps, hold +15.2 ps (SS) and +4.1 ps (FF) | `runs/srv6_encap_build4.rst` |
-| Top clock | one insertion delay for all port registers, stated for chip integration | fourth build, sign-off: port registers at 558.8 ps mean at SS (454.1 TT, 392.5 FF) on `clk_core` and 596.6 ps on `clk_ctrl`, port skew 2.4 and 5.0 ps, clock-pin slew 27.6 ps at TT; target 559 / 454 / 393 ps, neighbours no earlier and up to 30 ps later | `runs/srv6_encap_build4.rst`, `doc/integration.rst` |
-| Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | `signoff run --only bench`, both levels |
-| Latency | at most 7 cycles | 6 cycles, asserted on every beat | both benches |
-| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,930 synthesized, 11,014 placed with taps and buffers | `runs/synthesis.rst`, `runs/encap_slice_place.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,987 in the fourth build with the column repeaters, clock and hold buffers | `runs/synthesis.rst`, `runs/srv6_encap_build4.rst` |
-| Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | `runs/srv6_encap_place.rst` |
-| Slice utilization | 52% | 52.9% | `runs/encap_slice_grid.rst` |
-| Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | `runs/encap_slice_route.rst` |
-| Macro channels | no overflow, no gcell between macros over 90% | overflow 0, worst 88.2% | `runs/encap_slice_grid.rst` |
-| Slice clock | skew and insertion delay | 216 ps mean insertion at SS from the pin (260 ps with the port's driver), 65 ps skew, 24 ps skew at the port registers; clock-pin slew 46 ps at TT | sign-off, `runs/encap_slice_grid.rst` |
-| SLVT share | at most 25% of cells | 0% | `scripts/check_slvt.tcl` |
-| Slice DRC and LVS | no marker beyond a stock block's | 0 and clean | sign-off, `runs/encap_slice_grid.rst` |
-| Slice power | 3 mW per SRAM for analysis | 75.8 mW on the workload (estimate, typical-only SRAM views) | sign-off |
-| Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; top 1.88% on VSS and 1.71% on VDD in the fourth build, with each slice's 75.8 mW from its own run; summed 2.34% | sign-off, `scripts/check_ir_sum.py`, `runs/srv6_encap_build4.rst` |
-| Sign-off | SIGNOFF PASS at both levels, both revisions | slice and late change's slice SIGNOFF PASS; top's fourth build not signed off (electrical, routing, drc listed; slack, ir and LVS pass); late change's top not signed off | `runs/signoff.csv`, `runs/srv6_encap_build4.rst`, `runs/late_change_layout.rst` |
+Figures are from the clean build's sign-off runs at commit 9d93c4e unless the
+row names another run.
+
+| Target | Specification | Base revision | Late change | Run |
+|---|---|---|---|---|
+| Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | setup +10.3 ps, hold +4.0 ps | sign-off, `runs/clean_build.rst` |
+| Core clock, top | as above, slices by their routed views | setup +32.9 ps (SS), hold +3.3 ps (FF), both modes | the same | sign-off, `runs/clean_build.rst` |
+| Flat timing, top | setup and hold across the hierarchy, every mode and corner | fails hold at SS: -2.5 ps (func) and -5.8 ps (shift) at `req_valid[5]` into slice 5; setup +27.4 ps at SS, hold +4.1 ps (func) and +2.9 ps (shift) at FF. The fourth build passed with hold +15.2 ps at SS | not run | `make -f flow/top.mk flat-timing-final` |
+| Top clock | one insertion delay for all port registers, stated for chip integration | `clk_core` port registers at 558.4 / 453.3 / 391.6 ps (SS / TT / FF), `clk_ctrl` at 602.8 / 489.3 / 422.8 ps; port skew 3.5 and 5.8 ps at SS; clock-pin slew 26.8 ps at TT; targets 558 / 453 / 392 and 603 / 489 / 423 ps, neighbours no earlier and up to 30 ps later | the same (frozen tree) | sign-off, `doc/integration.rst` |
+| Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | 1,000 | bench check, both levels |
+| Latency | at most 7 cycles | 6 cycles, asserted on every beat | 6 cycles | both benches |
+| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,954 synthesized, 8,199 placed as sign-off counts them | 86 added, 1 removed, none moved | `runs/synthesis.rst`, `runs/late_change_layout.rst` |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,865 placed as sign-off counts them, with the column repeaters, clock and hold buffers | none added or moved | `runs/synthesis.rst`, `runs/clean_build.rst` |
+| Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | the same | `runs/srv6_encap_place.rst` |
+| Slice utilization | 52% | 52.3% after placement | | `make check-floorplan` |
+| Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | the same | `runs/encap_slice_route.rst` |
+| Macro channels | no overflow, no gcell between macros over 90% | overflow 0, worst 88.2% | | `runs/encap_slice_grid.rst` |
+| Slice clock | skew and insertion delay | 216 ps mean insertion at SS from the pin, 65 ps skew, 24 ps skew at the port registers; clock-pin slew 46 ps at TT | the same (frozen tree) | `runs/encap_slice_grid.rst` |
+| SLVT share | at most 25% of cells | 0% at both levels | 0% | `scripts/check_slvt.tcl` |
+| DRC and LVS | no marker beyond a stock block's | 0 and clean at both levels | 0 and clean | sign-off |
+| Slew | 320 ps at most | worst 307.9 ps at SS (top) | the same | sign-off |
+| Power | 3 mW per SRAM for analysis | slice 75.8 mW, top 616.3 mW on the workload (estimates, typical-only SRAM views) | 75.8 and 616.4 mW | sign-off |
+| Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; top 1.85% on VSS and 1.68% on VDD; summed 2.31% | the same | sign-off, `scripts/check_ir_sum.py` |
+| Run time | `make signoff` within 5 hours | slice 26 min, top 3 h 13 min, sign-off of both tops 37 min beside each other, then hand-off and own checks (`runs/clean_build.rst`) | | `runs/clean_build.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
