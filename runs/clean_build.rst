@@ -109,6 +109,26 @@ rounded to 1 ps: 558, 453 and 392 ps on ``clk_core`` and 603, 489 and 423 ps on
 Own checks
 ----------
 
+The run's own checks ended with::
+
+    signoff: 18 passed, 3 failed in 85 min
+    signoff: failed steps: flat-timing four-state-netlist liberty-compare
+
+Scan shift through every chain, the four-state simulation of the RTL, the SLVT
+share of both levels, the slice's floorplan, the counter bench and proof and
+the summed drop of both revisions (2.31% on VSS, 2.15% on VDD) passed. The
+four-state simulation of the netlist stopped at elaboration, since the final
+netlist now holds taps, decaps and fill, which have no Liberty model
+("Unknown module type: TAPCELL_ASAP7_75t_R", 95,080 errors). Its script now
+models them as empty modules, and run again on the clean build's netlist it
+passed its four runs::
+
+    FOUR STATE PASS: 4 runs (netlist)
+
+The Liberty comparison fails as before, up to +17.1 ps of setup at
+``req_tag[119]`` and +36.8 ps of hold at ``hdr_tag[31]`` at SS (run record Top
+Liberty views against flat timing).
+
 Flat timing of the clean build's top fails hold at SS, where the fourth build
 in the working folder passed with 15.2 ps::
 

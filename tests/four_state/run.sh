@@ -44,6 +44,10 @@ netlist)
     done
     yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func -ignore_miss_dir $libraries; \
         delete TIELOx1_ASAP7_75t_R; write_verilog -noattr $cells"
+
+    # Taps, decaps and fill in the final netlist have no port and no function
+    grep -oE '^ *(TAPCELL|DECAP|FILLER)[A-Za-z0-9_]*' "$netlist" | sort -u \
+        | awk '{ print "module " $1 " ();\nendmodule" }' >> "$cells"
     ;;
 *)
     echo "FOUR STATE FAIL: usage: run.sh rtl | run.sh netlist TOP_NETLIST"

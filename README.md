@@ -39,7 +39,7 @@ Release 1.0 is not yet stated: it waits for the top's release runs.
 the top's Liberty views with flat timing fails (`runs/srv6_encap_liberty.rst`):
 the views read the slices' request and header ports more optimistically than
 flat timing, and chip integration signs off the block's ports from the hand-off
-constraints until that is mended. Flat timing of the clean build's top also fails: hold at SS is -2.5 ps in mode func and -5.8 ps in mode shift, from `req_valid[5]` into slice 5's header stage, which the slice's Liberty view reads as passing. The fourth build in the working folder passed it with 15.2 ps. The other own checks are listed in `runs/clean_build.rst`.
+constraints until that is mended. Flat timing of the clean build's top also fails: hold at SS is -2.5 ps in mode func and -5.8 ps in mode shift, from `req_valid[5]` into slice 5's header stage, which the slice's Liberty view reads as passing. The fourth build in the working folder passed it with 15.2 ps. The four-state simulation of the netlist stopped in that run on the taps and fill that the final netlist now holds, and passed once its script modelled them. The other own checks passed (`runs/clean_build.rst`).
 
 ## Targets and results
 
