@@ -181,3 +181,21 @@ standard-cell area without taps and fill.
      - 0
      - router 0, deck clean beyond stock blocks
      - 3,823
+   * - Clean build, top, whole sign-off run with --record and release run
+     - ``clean_build.rst``
+     - GDS, SIGNOFF PASS, release PASS
+     - +32.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,814
+   * - Clean build, late change's top, whole sign-off run with --record and release run
+     - ``clean_build.rst``
+     - GDS, SIGNOFF PASS, release PASS
+     - +32.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,814

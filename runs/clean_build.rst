@@ -17,7 +17,10 @@ stopped at once, while the builds went on. The run was stopped once the top's
 ECO step had written its database, the checkout was brought to commit 9d93c4e,
 which adds the repair stage's stop rule, the late change's top views and
 hand-off and the merging of the record, and ``make signoff`` was started again
-with ``SIGNOFF_FLAGS=--record``. Every stage's stamp hashes its inputs, and none
+with ``SIGNOFF_FLAGS=--record``. The whole run took 4 h 34 min over both
+invocations: 3 h 9 min in the first up to the stop, and 1 h 25 min in the second
+for the repair stage, the four sign-off runs, the hand-off folders and the own
+checks, of which the own checks took about 20 minutes. Every stage's stamp hashes its inputs, and none
 of the stages already built had changed inputs, so the second invocation
 resumed at the repair stage. No file of a finished stage was made again.
 
@@ -153,6 +156,8 @@ commit 9d93c4e, each with an output folder of its own::
 
     SIGNOFF PASS encap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS encap_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srv6_encap: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS srv6_encap-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The record check passes in these runs, since it compares their figures with
 those that the clean build's runs wrote.
@@ -160,7 +165,6 @@ those that the clean build's runs wrote.
 Not checked
 -----------
 
-The top's release runs were not finished when this record was written. The
-lock check is not applicable in the late change's runs, which run from the
+The lock check is not applicable in the late change's runs, which run from the
 patched sources' root. The late change's top Liberty views were not compared
 with flat timing, and flat timing was not run on the late change's top.

@@ -30,10 +30,17 @@ went are in `runs/clean_build.rst`.
 |---|---|---|---|
 | `encap_slice` | base | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
 | `encap_slice` | late change | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
-| `srv6_encap` | base | SIGNOFF PASS, 29 checks | started, not finished at this commit |
-| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | started, not finished at this commit |
+| `srv6_encap` | base | SIGNOFF PASS, 29 checks | SIGNOFF PASS with `--release`, 30 checks |
+| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | SIGNOFF PASS with `--release`, 30 checks |
 
-Release 1.0 is not yet stated: it waits for the top's release runs.
+Release 1.0 is the commit tagged `release-1.0`. Its layouts and sign-off runs
+come from the clean build at commit 9d93c4e, in which `signoff run --release`
+passed on each level and revision; the commits after it change documents,
+records, the comment lines of the hand-off constraints and the four-state
+check's models of layout-only cells. The clean run was one build from an empty
+folder in two invocations of `make signoff`, since the first passed `--record`
+and `--release` together and its sign-off steps stopped at once
+(`runs/clean_build.rst`).
 
 `signoff/pending` lists no open item. Among our own checks, the comparison of
 the top's Liberty views with flat timing fails (`runs/srv6_encap_liberty.rst`):
@@ -66,7 +73,7 @@ row names another run.
 | Slew | 320 ps at most | worst 307.9 ps at SS (top) | the same | sign-off |
 | Power | 3 mW per SRAM for analysis | slice 75.8 mW, top 616.3 mW on the workload (estimates, typical-only SRAM views) | 75.8 and 616.4 mW | sign-off |
 | Static IR drop | 1% slice, 2% top, 3% summed | slice 0.46%; top 1.85% on VSS and 1.68% on VDD; summed 2.31% | the same | sign-off, `scripts/check_ir_sum.py` |
-| Run time | `make signoff` within 5 hours | slice 26 min, top 3 h 13 min, sign-off of both tops 37 min beside each other, then hand-off and own checks (`runs/clean_build.rst`) | | `runs/clean_build.rst` |
+| Run time | `make signoff` within 5 hours | 4 h 34 min over the two invocations: slice 26 min, top 3 h 13 min, both tops' sign-off 37 min beside each other, hand-off and own checks about 30 min (`runs/clean_build.rst`) | | `runs/clean_build.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
