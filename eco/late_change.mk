@@ -101,12 +101,13 @@ $(LATE_OUT)/6_report.done: $(LATE_OUT)/final.gds flow/scripts/extract.tcl flow/s
 
 # Views for chip integration, one session a corner, as the base's views are made
 eco-slice-views: $(LATE_OUT)/views/encap_slice.lef
-$(LATE_OUT)/views/encap_slice.lef: $(LATE_OUT)/6_report.done flow/scripts/abstract.tcl $(LATE_BASE)/reports/power_sources.toml
+$(LATE_OUT)/views/encap_slice.lef: $(LATE_OUT)/6_report.done flow/scripts/abstract.tcl flow/scripts/slice_view_timing.tcl \
+  flow/scripts/view_checks.tcl $(LATE_BASE)/reports/power_sources.toml
 	mkdir -p $(LATE_OUT)/views
 	for corner in slow fast typical; do \
 	  $(call late_run,$(LATE_ENV) CORNER=$$corner VIEW_DB=$(LATE_OUT)/final.odb VIEW_SPEF=$(LATE_OUT)/final.spef \
 	    VIEWS=$(LATE_OUT)/views PARASITICS=$(LATE_OUT)/parasitics SUPPLY_FEED_POINTS=$(LATE_BASE)/reports/power_sources.toml \
-	    $(LATE_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
+	    VIEW_TIMING=flow/scripts/slice_view_timing.tcl $(LATE_OPENROAD) flow/scripts/abstract.tcl,7_views_$$corner); \
 	done
 	cp $(LATE_OUT)/final.gds $(LATE_OUT)/views/encap_slice.gds
 	cp $(LATE_OUT)/final.spef $(LATE_OUT)/views/encap_slice.spef
@@ -174,7 +175,7 @@ LATE_TOP_VIEWS := $(LATE_TOP_OUT)/views
 .PHONY: eco-top-views eco-handoff
 eco-top-views: $(LATE_TOP_VIEWS)/srv6_encap.lef
 $(LATE_TOP_VIEWS)/srv6_encap.lef: $(LATE_TOP_OUT)/final.gds $(LATE_TOP_BASE)/final.spef flow/scripts/abstract.tcl \
-  flow/scripts/top_view_timing.tcl constraints/srv6_encap.func.sdc constraints/srv6_encap.shift.sdc
+  flow/scripts/top_view_timing.tcl flow/scripts/view_checks.tcl constraints/srv6_encap.func.sdc constraints/srv6_encap.shift.sdc
 	mkdir -p $(LATE_TOP_VIEWS)
 	cp $(LATE_TOP_BASE)/final.spef $(LATE_TOP_OUT)/final.spef
 	for corner in slow fast typical; do \

@@ -36,7 +36,8 @@ TOP_RTL := designs/$(TOP).json $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv 
 TOP_COMMON := flow/settings.tcl flow/top_settings.tcl flow/scripts/load.tcl
 top_synth_inputs := $(TOP_RTL) $(TOP_SYNTH_SCRIPT)
 slice_copy_inputs := $(SLICE_DB) $(SLICE_SPEF) $(SLICE_GDS) $(SLICE_FEED)
-slice_views_inputs := flow/settings.tcl flow/scripts/load.tcl flow/scripts/abstract.tcl constraints/encap_slice.func.sdc
+slice_views_inputs := flow/settings.tcl flow/scripts/load.tcl flow/scripts/abstract.tcl flow/scripts/slice_view_timing.tcl \
+  flow/scripts/view_checks.tcl constraints/encap_slice.func.sdc
 top_floorplan_inputs := $(TOP_COMMON) flow/scripts/top_floorplan.tcl $(SLICE_VIEWS)/encap_slice.lef
 top_pdn_inputs := $(TOP_COMMON) flow/scripts/top_pdn.tcl
 top_place_inputs := $(TOP_COMMON) flow/scripts/top_place.tcl constraints/$(TOP).func.sdc $(SLICE_LIBS)
@@ -50,7 +51,7 @@ top_repair_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/top_eco
 top_final_inputs := $(TOP_COMMON) flow/scripts/fill.tcl
 top_gds_inputs := flow/settings.tcl flow/top_settings.tcl flow/scripts/stream.sh $(SLICE_VIEWS)/encap_slice.gds
 top_final_report_inputs := $(TOP_COMMON) flow/scripts/extract.tcl flow/scripts/final_report.tcl constraints/$(TOP).func.sdc
-top_views_inputs := $(TOP_COMMON) flow/scripts/abstract.tcl flow/scripts/top_view_timing.tcl constraints/$(TOP).func.sdc \
+top_views_inputs := $(TOP_COMMON) flow/scripts/abstract.tcl flow/scripts/top_view_timing.tcl flow/scripts/view_checks.tcl constraints/$(TOP).func.sdc \
   constraints/$(TOP).shift.sdc
 flat_timing_inputs := flow/settings.tcl flow/top_settings.tcl scripts/flat_timing.tcl scripts/port_reference.tcl \
   constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
@@ -82,17 +83,19 @@ $(SLICE_COPY)/encap_slice.odb: $(TOP_OUT)/slice_copy.sha256
 	cp $(SLICE_GDS) $(SLICE_COPY)/encap_slice.gds
 	cp $(SLICE_FEED) $(SLICE_COPY)/power_sources.toml
 
-# Slice views: LEF, and Liberty in one session a corner, with the slice's netlist and
-# its estimated parasitics for flat timing. The LEF's supply stripes are cut at the
+# Slice views: LEF, and Liberty in one session a corner with the slice's derates in
+# its setup and hold values (flow/scripts/slice_view_timing.tcl), with the slice's
+# netlist and its parasitics for flat timing. The LEF's supply stripes are cut at the
 # feed points of the slice's own drop analysis.
 slice-views: $(SLICE_VIEWS)/encap_slice.lef
 $(SLICE_VIEWS)/encap_slice.lef: $(SLICE_COPY)/encap_slice.odb $(TOP_OUT)/slice_views.sha256
 	@mkdir -p $(SLICE_VIEWS)
 	for corner in slow fast typical; do \
 	  $(call top_run,CORNER=$$corner OUT=$(SLICE_COPY) VIEW_DB=$< VIEW_SPEF=$(SLICE_COPY)/encap_slice.spef VIEWS=$(SLICE_VIEWS) PARASITICS=$(SLICE_COPY) \
-	    SUPPLY_FEED_POINTS=$(SLICE_COPY)/power_sources.toml \
+	    SUPPLY_FEED_POINTS=$(SLICE_COPY)/power_sources.toml VIEW_TIMING=flow/scripts/slice_view_timing.tcl \
 	    $(TOP_OPENROAD) flow/scripts/abstract.tcl,1_views_$$corner); \
 	done
+	grep -h '^view timing' $(TOP_LOGS)/1_views_*.log
 	cp $(SLICE_COPY)/encap_slice.gds $(SLICE_COPY)/encap_slice.spef $(SLICE_VIEWS)/
 	cp $(SLICE_COPY)/encap_slice.v $(SLICE_VIEWS)/
 	cp constraints/encap_slice.func.sdc constraints/encap_slice.shift.sdc $(SLICE_VIEWS)/
@@ -115,11 +118,13 @@ top-cts: $(TOP_OUT)/4_cts.odb
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_OUT)/top_cts.sha256
 	$(call top_run,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_cts.tcl,4_1_cts)
 	cat $(TOP_OUT)/reports/cts_summary.txt
-	$(call top_run,$(TOP_ENV) HOLD_MODE=func HOLD_IN=$(TOP_OUT)/4_1_tree.odb HOLD_OUT=$(TOP_OUT)/4_2_hold.odb \
+	$(call top_run,$(TOP_ENV) HOLD_MODE=func HOLD_CORNER=fast HOLD_IN=$(TOP_OUT)/4_1_tree.odb HOLD_OUT=$(TOP_OUT)/4_2_hold.odb \
 	  $(TOP_OPENROAD) flow/scripts/top_hold.tcl,4_2_hold_func)
-	$(call top_run,$(TOP_ENV) HOLD_MODE=shift HOLD_IN=$(TOP_OUT)/4_2_hold.odb HOLD_OUT=$@ \
+	$(call top_run,$(TOP_ENV) HOLD_MODE=func HOLD_CORNER=slow HOLD_IN=$(TOP_OUT)/4_2_hold.odb HOLD_OUT=$(TOP_OUT)/4_2_hold_slow.odb \
+	  $(TOP_OPENROAD) flow/scripts/top_hold.tcl,4_2_hold_func_slow)
+	$(call top_run,$(TOP_ENV) HOLD_MODE=shift HOLD_IN=$(TOP_OUT)/4_2_hold_slow.odb HOLD_OUT=$@ \
 	  $(TOP_OPENROAD) flow/scripts/top_hold.tcl,4_3_hold_shift)
-	grep -h '^worst' $(TOP_LOGS)/4_2_hold_func.log $(TOP_LOGS)/4_3_hold_shift.log
+	grep -h '^worst' $(TOP_LOGS)/4_2_hold_func.log $(TOP_LOGS)/4_2_hold_func_slow.log $(TOP_LOGS)/4_3_hold_shift.log
 
 # Routing
 top-grt: $(TOP_OUT)/5_1_grt.odb

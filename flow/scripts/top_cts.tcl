@@ -528,8 +528,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 flow_exceptions
 
-# Timing repair with margins for routing. Hold is repaired next, in sessions with
-# the fast corner alone (flow/scripts/top_hold.tcl).
+# Timing repair with margins for routing. Hold is repaired next, in sessions of
+# its own (flow/scripts/top_hold.tcl).
 estimate_parasitics -placement
 unset_case_analysis [get_ports $static_test_ports]
 repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin

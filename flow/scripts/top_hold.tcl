@@ -1,8 +1,10 @@
-# Hold repair in one mode. In mode func FF is loaded alone, since with both corners
-# the control clock's registers get the wrong source latency (see the settings). Mode
-# shift has no generated clock and is repaired at both corners: at SS the control
-# registers, on their gate's branch, are clocked 76 ps after the port budgets' mean,
-# and a scan input to them missed hold by 45 ps on the first routed top.
+# Hold repair in one mode. In mode func one corner is loaded at a time, FF and then
+# SS, since with both corners the control clock's registers get the wrong source
+# latency (see the settings). At SS the slices' own trees are 87 ps longer than at
+# FF, and the only flat hold miss of the clean build was there, at a slice input.
+# Mode shift has no generated clock and is repaired at both corners: at SS the
+# control registers, on their gate's branch, are clocked 76 ps after the port
+# budgets' mean, and a scan input to them missed hold by 45 ps on the first routed top.
 
 source flow/scripts/load.tcl
 
@@ -11,7 +13,8 @@ if {$mode eq "shift"} {
   set corners {slow SS fast FF}
   set hold_margin $cts_hold_margin
 } else {
-  set corners {fast FF}
+  set corner $::env(HOLD_CORNER)
+  set corners [dict create $corner [dict get {slow SS fast FF} $corner]]
   set hold_margin $cts_hold_margin
 }
 read_timing_views
