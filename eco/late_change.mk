@@ -188,6 +188,26 @@ $(LATE_TOP_VIEWS)/srv6_encap.lef: $(LATE_TOP_OUT)/final.gds $(LATE_TOP_BASE)/fin
 	cp $(LATE_TOP_OUT)/final.spef $(LATE_TOP_VIEWS)/srv6_encap.spef
 	cp constraints/srv6_encap.func.sdc constraints/srv6_encap.shift.sdc $(LATE_TOP_VIEWS)/
 
+# Flat timing of the late change's top in both modes, as the base's is run
+# (flow/top.mk, flat-timing-final): the top's own netlist and parasitics, which the
+# late change leaves as they are, with the late change's slice netlist and its
+# extraction under each slice instance
+.PHONY: eco-flat-timing
+eco-flat-timing: $(LATE_TOP_VIEWS)/srv6_encap.lef
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(LATE_TOP_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(LATE_OPENROAD) scripts/port_reference.tcl \
+	      > $(LATE_TOP_LOGS)/7_reference_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(LATE_TOP_LOGS)/7_reference_$${mode}_$$corner.log; exit 1; }; \
+	    FLAT_STAGE=final FLAT_MODE=$$mode FLAT_CORNER=$$corner OUT=$(LATE_TOP_OUT) \
+	      TOP_NETLIST=$(LATE_TOP_BASE)/final.v TOP_SPEF=$(LATE_TOP_BASE)/final.spef \
+	      SLICE_NETLIST=$(LATE_OUT)/final.v SLICE_SPEF=$(LATE_OUT)/final.spef \
+	      sta -no_init -exit scripts/flat_timing.tcl > $(LATE_TOP_LOGS)/7_flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(flat|parasitics|worst|FAIL|PASS)' $(LATE_TOP_LOGS)/7_flat_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$failed
+
 # Hand-off to chip integration of the late change's revision, as the base's
 # (flow/top.mk, handoff)
 LATE_HANDOFF := build/handoff/eco

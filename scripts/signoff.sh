@@ -75,6 +75,7 @@ step handoff-late-change make -f eco/late_change.mk eco-handoff ECO_PD_OUT=$eco 
 
 # Own checks
 step flat-timing make flat-timing-final
+step flat-timing-late-change make -f eco/late_change.mk eco-flat-timing ECO_PD_OUT=$eco ECO_PD_THREADS=4
 step liberty-compare make liberty-compare
 step four-state-rtl tests/four_state/run.sh rtl
 step four-state-netlist tests/four_state/run.sh netlist build/srv6_encap/views/srv6_encap.v
