@@ -761,6 +761,14 @@ in both modes. That is the largest difference found, with 8 ps to spare. The
 slice itself is not changed. Setup at the request inputs had 195 ps to spare at
 SS, so the delay that the margin adds costs no setup.
 
+Most of that difference lay in the views. They were written with setup and hold
+values that left out the slice's derates, and with an ideal edge at ``clk``.
+The views now carry the derates and the edge of the top's leaf buffer, and on
+the clean build's routed top they read hold from ``req_valid[5]`` at SS as
++0.5 ps, against -2.5 ps in flat timing (+19.2 ps before). The margin stays,
+and the repair after the tree now runs in mode func at SS as well as at FF,
+since the slices' own trees are 87 ps longer at SS.
+
 Power
 -----
 

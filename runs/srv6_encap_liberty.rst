@@ -223,6 +223,61 @@ process held to three cores. Each corner's session took 42 to 43 s at SS and FF
 and 136 s at TT, which also writes the LEF, with a peak of 1.2 GB. ``make
 liberty-compare`` took 125 s for both corners.
 
+Slice views with derates
+------------------------
+
+The slices' views now get the mends that the top's views got, through
+``flow/scripts/slice_view_timing.tcl``. Their setup and hold values carry the
+slice's derates, every output's load is 0 in the view session, and ``clk`` is
+driven by the top's leaf buffer (``BUFx12_ASAP7_75t_L``) with the net's delay
+set to 0. The checks' procedures moved to ``flow/scripts/view_checks.tcl``,
+which both view sessions source. The largest changes of a value, from the
+view sessions' logs at SS::
+
+    view timing: largest change of a setup value +18.8 ps at req_tag[7]
+    view timing: largest change of a hold value +39.4 ps at inst_data[24]
+    view timing: 440 setup and hold values with derates in .../encap_slice_slow.lib
+
+The new slice views were written from the clean build's slice (commit
+9d93c4e), and the clean build's routed top was timed through them at one
+corner a session, with the constraints' 8 ps of hold uncertainty. Hold from
+``req_valid[5]`` into slice 5, the flat timing check's only miss on that
+build, reads:
+
+======  ==========  ==========  =============
+Corner  old views   new views   flat timing
+======  ==========  ==========  =============
+SS      +19.2 ps    +0.5 ps     -2.5 ps
+FF      +27.0 ps    +18.4 ps    not listed
+======  ==========  ==========  =============
+
+The top's views were then written through the new slice views on the same
+routed top, and ``make -f flow/liberty_compare.mk liberty-compare`` was run on
+them in a folder of our own. The largest differences, model less flat in ps:
+
+======  ==============  =====================  =====================  ======
+Corner  Group, check    clean build's views    with new slice views   beyond
+======  ==============  =====================  =====================  ======
+SS      req setup       +17.1 req_tag[119]     +5.2 req_ready[4]      3
+SS      req hold        +29.1 req_tag[55]      +16.3 req_ready[1]     131
+SS      hdr setup       -11.8                  +8.1 hdr_data[2428]    3734
+SS      hdr hold        +36.8 hdr_tag[31]      +20.5 hdr_tag[31]      3752
+SS      axi hold        +35.0 axi_wready       +35.0 axi_wready       39
+FF      req hold        +16.0 req_tag[55]      +7.2 req_ready[1]      8
+FF      hdr hold        +19.4 hdr_tag[31]      +9.1 hdr_last[1]       3752
+FF      axi hold        +18.4 axi_wready       +18.4 axi_wready       39
+======  ==============  =====================  =====================  ======
+
+The request inputs now read within the limit, and the worst request port is an
+output, ``req_ready``. Hold at the outputs still reads better in the model, from
+the one delay table of each clock-to-output arc (above), now in both levels'
+views. Setup at the ``hdr_`` outputs moved from 11.8 ps pessimistic to 8.1 ps
+optimistic. The slice's clock-to-output arc at ``hdr_data[380]`` of slice 4
+fell from 368.2 ps to 351.5 ps at 1.5 fF (SS), which is more than the slice
+constraints' 10 fF accounts for. That difference was not traced, and flat
+timing, which reads the slice's netlist, stays the check of setup at those
+ports.
+
 Not checked
 -----------
 
