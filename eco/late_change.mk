@@ -208,6 +208,16 @@ eco-flat-timing: $(LATE_TOP_VIEWS)/srv6_encap.lef
 	done; \
 	exit $$failed
 
+# Comparison of the late change's top Liberty views with flat timing, as the base's
+# (flow/liberty_compare.mk), with the late change's slice netlist and extraction
+.PHONY: eco-liberty-compare
+eco-liberty-compare: $(LATE_TOP_VIEWS)/srv6_encap.lef
+	mkdir -p $(LATE_TOP_OUT)/slice
+	cp $(LATE_OUT)/final.v $(LATE_TOP_OUT)/slice/encap_slice.v
+	for corner in slow fast; do cp $(LATE_OUT)/final.spef $(LATE_TOP_OUT)/slice/encap_slice.$$corner.spef; done
+	$(MAKE) -f flow/liberty_compare.mk liberty-compare LIBERTY_COMPARE_OUT=$(LATE_TOP_OUT) \
+	  LIBERTY_COMPARE_SLICE_VIEWS=$(LATE_OUT)/views
+
 # Hand-off to chip integration of the late change's revision, as the base's
 # (flow/top.mk, handoff)
 LATE_HANDOFF := build/handoff/eco

@@ -77,6 +77,7 @@ step handoff-late-change make -f eco/late_change.mk eco-handoff ECO_PD_OUT=$eco 
 step flat-timing make flat-timing-final
 step flat-timing-late-change make -f eco/late_change.mk eco-flat-timing ECO_PD_OUT=$eco ECO_PD_THREADS=4
 step liberty-compare make liberty-compare
+step liberty-compare-late-change make -f eco/late_change.mk eco-liberty-compare ECO_PD_OUT=$eco ECO_PD_THREADS=4
 step four-state-rtl tests/four_state/run.sh rtl
 step four-state-netlist tests/four_state/run.sh netlist build/srv6_encap/views/srv6_encap.v
 step scan-shift python3 tests/scan_shift/run.py --top srv6_encap --name final \
