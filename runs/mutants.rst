@@ -223,8 +223,8 @@ RTL. It passed under every mutant, so the figures stayed at 28 of 30 and 15 of
 20. The command also asks of its benches that they instantiate the top and never
 reach inside it, which a deposit needs. The extra bench was taken out of the
 configuration again, and the unit bench stands as one of our own checks, beside
-the formal proof of the counter. The Makefile does not include its rules yet, so
-neither ``make ci`` nor ``make signoff`` runs it. No bench of the top reaches
+the formal proof of the counter. It was not in the Makefile's rules when this
+record was written. Both ``make ci`` and ``make signoff`` run it now. No bench of the top reaches
 these segments within the bench's time limit, so 93, 95, 97 and 102 remain
 survivors of the sign-off check, within its bars.
 
