@@ -228,8 +228,9 @@ record was written. Both ``make ci`` and ``make signoff`` run it now. No bench o
 these segments within the bench's time limit, so 93, 95, 97 and 102 remain
 survivors of the sign-off check, within its bars.
 
-Mutant 101 is still open. It shows only when ``probe_len`` can be 1, which
-waits for the late change.
+Mutant 101 shows only when ``probe_len`` can be 1, which the late change
+allows. In the late change's top sign-off of the clean build, ``test=install``
+catches it, and the control draw reads 16 of 20 (``doc/late_change.rst``).
 
 .. list-table::
    :header-rows: 1
