@@ -139,11 +139,14 @@ eco-scan-catch: $(LATE_OUT)/final.odb
 # check compares with. The layout is copied under that root too, since the run
 # records the hashes of its inputs there only, and the top's levels check looks for
 # the slice's GDS among them.
-eco-slice-signoff: eco-src
-	cp signoff/encap_slice.eco.toml signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
+define late_slice_layout_copy
 	mkdir -p $(ECO_SRC)/runs $(ECO_SRC)/build/encap_slice/base
 	cp $(LATE_OUT)/final.odb $(LATE_OUT)/final.gds $(LATE_OUT)/synth.v $(ECO_SRC)/build/encap_slice/
 	cp $(LATE_OUT)/base/final.odb $(ECO_SRC)/build/encap_slice/base/
+endef
+eco-slice-signoff: eco-src
+	cp signoff/encap_slice.eco.toml signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
+	$(late_slice_layout_copy)
 	cp runs/signoff.csv $(ECO_SRC)/runs/
 	cd $(ECO_SRC) && signoff run signoff/encap_slice.eco.toml -D layout=build/encap_slice -j $(ECO_PD_THREADS) \
 	  --out $(abspath $(ECO_PD_OUT))/signoff $(ECO_SIGNOFF_FLAGS)
@@ -236,11 +239,13 @@ eco-handoff: $(LATE_TOP_VIEWS)/srv6_encap.lef
 	python3 scripts/manifest.py $(LATE_HANDOFF) eco
 
 # Sign-off of the late change's top: its own database and GDS with the late change's
-# slice views and slice sign-off run, from the patched sources' root
+# slice views and slice sign-off run, from the patched sources' root. The root is made
+# again for this run, so the slice's layout copy goes back into it, where a later
+# run of the slice's sign-off, such as a release run, reads it.
 .PHONY: eco-top-signoff
 eco-top-signoff: eco-src eco-top
 	cp signoff/srv6_encap.eco.toml $(ECO_SRC)/signoff/
-	mkdir -p $(ECO_SRC)/runs
+	$(late_slice_layout_copy)
 	cp runs/signoff.csv $(ECO_SRC)/runs/
 	cd $(ECO_SRC) && signoff run signoff/srv6_encap.eco.toml -D base=$(CURDIR) -D top=$(abspath $(LATE_TOP_OUT)) -D slice=$(LATE_ROOT) \
 	  -D slice_signoff=$(abspath $(ECO_PD_OUT))/signoff -j $(ECO_PD_THREADS) \
