@@ -82,7 +82,9 @@ run.
        third build gives the capture registers of the slices' outputs delay
        stages to 40 ps after the mean, and its whole sign-off run passes setup
        in both modes at every corner; flat setup is +25.7 ps at SS
-       (``runs/srv6_encap_build3.rst``).
+       (``runs/srv6_encap_build3.rst``). In the second clean build the worst
+       path is the column net to slice 4's ``inst_data[1]``, +2.1 ps at SS in
+       sign-off and +5.0 ps in flat timing (``runs/clean_build_2.rst``).
    * - DR-4
      - A tie cell driving ``probe_len`` leaves the slice's Liberty without an
        arc on it, so the top never times its 900 um net. The late change would
@@ -95,7 +97,10 @@ run.
        unchanged top. The flat timing script lists the eight ``probe_len``
        paths on the placed top, the worst with 508.7 ps of setup slack, and
        on the routed top with 210.1 ps (slice 7) at SS and 101.4 ps of hold at
-       FF. Sign-off of the base top and the late change: planned.
+       FF. In the second clean build they read 221.8 ps of setup at SS and
+       87.5 ps of hold at FF in flat timing, and the sign-off runs of the base
+       top and of the late change's top pass, with an arc on ``probe_len`` in
+       both revisions' slice views (``runs/clean_build_2.rst``).
    * - DR-5
      - Nothing can be removed. A list moved to a new block leaves its old entry
        valid, dead blocks fill their buckets, and installs then fail as full
@@ -158,7 +163,9 @@ run.
        straps of 0.416 um and M5 straps both every 2.7 um it reads 0.46% on
        VDD and on VSS, in a whole run that passes
        (``runs/encap_slice_grid.rst``). The first routed top read 1.85% on VSS
-       and 1.21% on VDD against its 2% (``runs/srv6_encap_route.rst``).
+       and 1.21% on VDD against its 2% (``runs/srv6_encap_route.rst``), and the
+       second clean build 1.98% and 1.77%, summed with the slice's to 2.44%
+       and 2.23% against 3% (``runs/clean_build_2.rst``).
    * - SR-1
      - The relation between ``ctrl_phase`` and the control edges was loose. A
        bench that clocks AXI from a free clock of its own, or from the wrong

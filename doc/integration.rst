@@ -10,9 +10,9 @@ section Top level ``srv6_encap``. These notes give what chip integration must
 provide and what it receives.
 
 Both revisions of the top are signed off. The figures below come from the
-whole sign-off runs of the clean build (run record Clean build and sign-off of
-both levels and revisions) or, where they say so, of the fourth build in the
-working build folder (run record Fourth build of the top).
+whole sign-off runs of the second clean build (run record Second clean build:
+one make signoff from an empty folder) or, where they say so, of an earlier
+build named with its run record.
 
 Outline and pins
 ----------------
@@ -238,41 +238,43 @@ this reference in the routed block.
      - Late change
    * - Target insertion delay from ``clk`` to the ``clk_core`` port
        registers, SS, TT, FF
-     - 558, 453, 392 ps
+     - 586, 479, 416 ps
      - the base's (frozen tree)
    * - Target insertion delay to the ``clk_ctrl`` port registers, SS, TT, FF
-     - 603, 489, 423 ps
+     - 630, 512, 444 ps
      - the base's (frozen tree)
    * - Tolerance of the neighbouring clocks against the target
      - no earlier, up to 30 ps later
      - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 558.4, 453.3, 391.6 ps
+     - 586.3, 478.9, 415.7 ps
      - the same
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 602.8, 489.3, 422.8 ps
+     - 629.9, 512.5, 444.1 ps
      - the same
 
 The targets are the mean clock arrival at the port registers in the whole
-sign-off run of the clean build (run record Clean build and sign-off of both
-levels and revisions), rounded to 1 ps. The fourth build in the working build
-folder, a layout of its own, had 558.8, 454.1 and 392.5 ps on ``clk_core`` and
-596.6, 483.8 and 417.9 ps on ``clk_ctrl``, so the targets follow the released
-tree and not the plan. The tolerance follows from the port paths' slack in
+sign-off run of the second clean build (run record Second clean build: one make
+signoff from an empty folder), rounded to 1 ps. The first clean build, a layout
+of its own, had 558.4, 453.3 and 391.6 ps on ``clk_core`` and 602.8, 489.3 and
+422.8 ps on ``clk_ctrl``, so the targets follow the released tree and not the
+plan. The tolerance follows from the port paths' slack in
 flat timing of the third build. A neighbouring clock
 that is late eats into the hold margin of the block's outputs, of which the
 smallest is 35.4 ps at FF (``hdr_data``), and into the setup margin of its
 inputs (188.8 ps at SS for ``req_``, 112.7 ps for ``ctrl_phase``); 30 ps leaves
 5 ps of that. A neighbouring clock that is early eats into the hold margin of
-the inputs, of which flat timing of the fourth build leaves 15.2 ps at SS at the
-request inputs (``req_tag[94]``); the requirement stays that it is not early. The late change keeps the clock tree frozen, so its
+the inputs, so the requirement stays that it is not early. Flat timing of the
+second clean build leaves at least 19.5 ps of hold on every path at SS and
+1.6 ps at FF, the latter between two of the top's own registers. The late change keeps the clock tree frozen, so its
 targets are the base's.
 
-Inside the slice, the routed tree takes 215.8 ps at SS, 162.5 ps at TT and
-131.9 ps at FF from the slice's ``clk`` pin to the mean of its registers, with
+Inside the slice, the routed tree takes 215.1 ps at SS, 160.1 ps at TT and
+128.5 ps at FF from the slice's ``clk`` pin to the mean of its registers, with
 65 ps of skew at SS and 24 ps among its port registers (slice sign-off run, run
-record Slice power grid over the macros, section Results). These figures leave
-out the driver of ``clk``, as the slice's Liberty views do.
+record Slice power grid over the macros, section Results). These figures take
+the edge of the top's leaf buffer at ``clk`` and leave out that buffer's delay,
+as the slice's Liberty views do (``flow/scripts/slice_view_timing.tcl``).
 
 Control clock and ``ctrl_phase``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

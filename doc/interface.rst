@@ -358,8 +358,8 @@ port registers, not to the ``clk`` pin. The clock tree is built to a target
 insertion delay from ``clk`` to those registers, given with its tolerance in
 the integration notes from the signed-off layout. The parser's, deparser's
 and control fabric's clocks must arrive at their own registers with the same
-insertion delay, within that tolerance. The target is 558 ps at SS, 453 ps at TT
-and 392 ps at FF to the ``clk_core`` port registers and 603, 489 and 423 ps to
+insertion delay, within that tolerance. The target is 586 ps at SS, 479 ps at TT
+and 416 ps at FF to the ``clk_core`` port registers and 630, 512 and 444 ps to
 the ``clk_ctrl`` ones. The neighbouring clocks may arrive up to 30 ps later than
 the target and not earlier (integration notes, section Clocks).
 

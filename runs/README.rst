@@ -199,3 +199,30 @@ standard-cell area without taps and fill.
      - 0
      - router 0, deck clean beyond stock blocks
      - 3,814
+   * - Top through the slice views with derates, on the first clean build's routed top
+     - ``srv6_encap_liberty.rst``
+     - timing sessions of our own, one corner each
+     - not run
+     - not run
+     - +0.5 (SS, from ``req_valid[5]``)
+     - not run
+     - not run
+     - 3,814
+   * - Second clean build, top, whole sign-off run with --record
+     - ``clean_build_2.rst``
+     - GDS, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,822
+   * - Second clean build, late change's top, whole sign-off run with --record
+     - ``clean_build_2.rst``
+     - GDS, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,822
