@@ -186,7 +186,16 @@ The checkout at commit 13a456e had no rules for flat timing or the Liberty
 comparison of the late change's top. Both were run afterwards in the same
 checkout, with the rules of ``eco/late_change.mk`` as committed later
 (``eco-flat-timing``, ``eco-liberty-compare``), which ``make signoff`` now runs.
-Their results are in the section Release runs below.
+Flat timing passes in both modes at both corners, with the base top's setup
+and FF hold figures and 17.3 ps of hold at SS inside slice 0::
+
+    worst max slack of the flat design at slow: 5.0 ps, from gen_port[4].u_link.inst_data[1]$_DFF_P_/QN to u_slice_4/u_install.command_data[1]$_DFF_P_/D
+    worst min slack of the flat design at slow: 17.3 ps, from u_slice_0/list_1[5]$_DFF_P_/QN to u_slice_0/u_install.staged_header[21]$_DFF_P_/SI
+    worst min slack of the flat design at fast: 1.6 ps, from gen_port[3].u_link.inst_data[0]$_DFF_P_/QN to gen_port[4].u_link.slice_reset_n$_DFF_P_/SI
+
+The Liberty comparison fails as the base top's does (at SS: +5.2 ps of setup at
+``req_ready[0]``, +8.2 ps at ``hdr_data[298]``, +36.4 ps of hold at
+``axi_wready``; 3,871 ports beyond the limits at SS).
 
 Release runs
 ------------

@@ -48,7 +48,8 @@ table, which holds the latest path, and setup at the `hdr_` outputs reads up to
 8.2 ps better. Chip integration signs off the block's ports from the hand-off
 constraints until that is mended. Flat timing and the Liberty comparison of the
 late change's top were run after `make signoff`, in the same checkout, with the
-rules that it now runs (LATE_CHANGE_CHECKS).
+rules that it now runs. Flat timing passes there too, and the comparison fails
+as the base top's does.
 
 ## Targets and results
 
@@ -59,7 +60,7 @@ unless the row names another run.
 |---|---|---|---|---|
 | Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup +12.1 ps (SS), hold +4.1 ps (FF), both modes | setup +10.3 ps, hold +4.0 ps | sign-off, `runs/clean_build.rst` |
 | Core clock, top | as above, slices by their routed views | setup +2.1 ps (SS), hold +1.6 ps (FF) and +24.0 ps (SS), both modes | the same | sign-off, `runs/clean_build_2.rst` |
-| Flat timing, top | setup and hold across the hierarchy, every mode and corner | setup +5.0 ps at SS; hold +19.5 ps at SS and +1.6 ps at FF, both modes | FLAT_ECO | `make -f flow/top.mk flat-timing-final`, `make -f eco/late_change.mk eco-flat-timing` |
+| Flat timing, top | setup and hold across the hierarchy, every mode and corner | setup +5.0 ps at SS; hold +19.5 ps at SS and +1.6 ps at FF, both modes | setup +5.0 ps at SS; hold +17.3 ps at SS and +1.6 ps at FF, both modes (run after `make signoff`, same checkout) | `make -f flow/top.mk flat-timing-final`, `make -f eco/late_change.mk eco-flat-timing` |
 | Top clock | one insertion delay for all port registers, stated for chip integration | `clk_core` port registers at 586.3 / 478.9 / 415.7 ps (SS / TT / FF), `clk_ctrl` at 629.9 / 512.5 / 444.1 ps; port skew 3.2 and 5.8 ps at SS; clock-pin slew 25.0 ps at TT; targets 586 / 479 / 416 and 630 / 512 / 444 ps, neighbours no earlier and up to 30 ps later | the same (frozen tree) | sign-off, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | 1,000 | bench check, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | 6 cycles | both benches |
