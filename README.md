@@ -28,10 +28,10 @@ in `runs/signoff.csv`, and the run is recorded in `runs/clean_build_2.rst`.
 
 | Level | Revision | Sign-off run of the clean build | Release run |
 |---|---|---|---|
-| `encap_slice` | base | SIGNOFF PASS, 28 checks | RELEASE_SLICE |
-| `encap_slice` | late change | SIGNOFF PASS, 28 checks | RELEASE_SLICE_ECO |
-| `srv6_encap` | base | SIGNOFF PASS, 29 checks | RELEASE_TOP |
-| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | RELEASE_TOP_ECO |
+| `encap_slice` | base | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
+| `encap_slice` | late change | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
+| `srv6_encap` | base | SIGNOFF PASS, 29 checks | running |
+| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | running |
 
 Release 1.0, the commit tagged `release-1.0`, came from the first clean build
 (`runs/clean_build.rst`), whose flat timing missed hold at a slice input. The
