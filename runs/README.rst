@@ -226,3 +226,12 @@ standard-cell area without taps and fill.
      - 0
      - router 0, deck clean beyond stock blocks
      - 3,822
+   * - Second clean build, release runs of both levels and revisions
+     - ``clean_build_2.rst``
+     - SIGNOFF PASS with --release, 29 and 30 checks
+     - +2.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,822

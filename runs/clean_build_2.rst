@@ -209,7 +209,26 @@ patched sources' root again and removed the slice's layout copy from it::
             error run: files.odb: there is no file build/encap_slice/final.odb
 
 The copy was put back by hand as ``eco-slice-signoff`` makes it, and the run
-was started again. The rule ``eco-top-signoff`` now puts it back itself.
+was started again. The rule ``eco-top-signoff`` now puts it back itself. The
+runs::
+
+    SIGNOFF PASS encap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS encap_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srv6_encap: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS srv6_encap-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The two slices' runs took about 20 minutes at two threads each and the two
+tops' about 50 minutes at five threads each, all four beside each other. The
+record check passes in these runs, since it compares their figures with those
+that the build's own runs wrote.
+
+Hand-off
+--------
+
+After the release runs the checkout was brought to the commit that states the
+new insertion-delay targets in the hand-off constraints' comment lines, and
+``make handoff`` and ``eco-handoff`` wrote both hand-off folders again. Their
+manifests name that commit.
 
 Not checked
 -----------

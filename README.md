@@ -30,14 +30,18 @@ in `runs/signoff.csv`, and the run is recorded in `runs/clean_build_2.rst`.
 |---|---|---|---|
 | `encap_slice` | base | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
 | `encap_slice` | late change | SIGNOFF PASS, 28 checks | SIGNOFF PASS with `--release`, 29 checks |
-| `srv6_encap` | base | SIGNOFF PASS, 29 checks | running |
-| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | running |
+| `srv6_encap` | base | SIGNOFF PASS, 29 checks | SIGNOFF PASS with `--release`, 30 checks |
+| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | SIGNOFF PASS with `--release`, 30 checks |
 
-Release 1.0, the commit tagged `release-1.0`, came from the first clean build
-(`runs/clean_build.rst`), whose flat timing missed hold at a slice input. The
-second clean build mends that: the slices' Liberty views now carry the slice's
-derates in their setup and hold values, and the top's hold repair runs at SS as
-well as at FF.
+Release 1.1 is the commit tagged `release-1.1`. Its layouts and sign-off runs
+come from the second clean build at commit 13a456e, in which `signoff run
+--release` passed on each level and revision. The commits after 13a456e change
+documents, records, the comment lines of the hand-off constraints and the make
+rules of the late change's own checks and sign-off root. Release 1.0, tagged
+`release-1.0`, came from the first clean build (`runs/clean_build.rst`), whose
+flat timing missed hold at a slice input. The second clean build mends that:
+the slices' Liberty views now carry the slice's derates in their setup and hold
+values, and the top's hold repair runs at SS as well as at FF.
 
 `signoff/pending` lists no open item. Of our own checks, 20 of 21 passed in the
 run, flat timing among them in both modes at both corners. The comparison of
