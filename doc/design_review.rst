@@ -58,9 +58,9 @@ run.
        four-state reset simulation: passed on the RTL and on the synthesized
        top. The top's sign-off timing slack, which times the AXI ports on
        ``clk_ctrl``, passed in both modes at every corner in the second clean
-       build (``runs/clean_build_2.rst``) and in the working build of
-       release 1.2 (setup +21.7 ps at SS and hold +5.5 ps at FF,
-       ``runs/release_1_2_build.rst``). The top's Liberty views read the AXI
+       build (``runs/clean_build_2.rst``) and in the clean build of
+       release 1.2 (setup +12.2 ps at SS and hold +5.1 ps at FF,
+       ``runs/release_1_2_clean_build.rst``). The top's Liberty views read the AXI
        ports within 1.6 ps of flat timing (``runs/srv6_encap_liberty.rst``,
        section Early and late views).
    * - DR-3
@@ -206,10 +206,12 @@ run.
        its port registers at SS. The top's tree gives its registers and the
        slices' one arrival within 9.2 ps at SS on global routes. The top's
        sign-off passed its port skew check on both clocks in the second clean
-       build and in the working build of release 1.2 (2.5 ps on ``clk_core``
-       and 5.8 ps on ``clk_ctrl`` at SS), and the integration notes state the
+       build and in the clean build of release 1.2 (2.2 ps on ``clk_core``
+       and 5.6 ps on ``clk_ctrl`` at SS), and the integration notes state the
        target and a tolerance of 15 ps from that run. The hand-off
        constraints now take the target from the top's sign-off run of the same
        layout, and the trunk is held as routed after detailed route, so that
-       the target moves by 0.1 ps from detailed route to sign-off
-       (``runs/srv6_encap_clock_trunk.rst``).
+       the target moves by 0.2 ps from detailed route to sign-off, and by
+       3.7 ps between two builds of the top from their own detailed routes
+       (``runs/srv6_encap_clock_trunk.rst``,
+       ``runs/release_1_2_clean_build.rst``).

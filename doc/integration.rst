@@ -238,43 +238,45 @@ this reference in the routed block.
      - Late change
    * - Target insertion delay from ``clk`` to the ``clk_core`` port
        registers, SS, TT, FF
-     - 571, 464, 401 ps
+     - 567, 461, 398 ps
      - the base's (frozen tree)
    * - Target insertion delay to the ``clk_ctrl`` port registers, SS, TT, FF
-     - 612, 495, 427 ps
+     - 608, 492, 424 ps
      - the base's (frozen tree)
    * - Tolerance of the neighbouring clocks against the target
      - no earlier, up to 15 ps later
      - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 570.6, 463.8, 400.9 ps
+     - 566.9, 460.6, 398.0 ps
      - the same
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 611.8, 495.2, 427.0 ps
+     - 608.4, 492.2, 424.2 ps
      - the same
 
 The targets are the mean clock arrival at the port registers in the whole
-sign-off run of the working build of release 1.2 (run record Release 1.2
-working build), rounded to 1 ps. The hand-off constraints take them from that
-run's report. The second clean build of release 1.1 had 586.3, 478.9 and
-415.7 ps on ``clk_core``. Its ECO step had routed the register tree's root net
-again, and the trunk is now held as routed after detailed route, so that the
-register tree reads 570.6 ps at SS from detailed route to sign-off (run record
-Top clock trunk: insertion delay from the tree stage to sign-off). The late
-change keeps the clock tree frozen, so its targets are the base's.
+sign-off run of the clean build of release 1.2 (run record Release 1.2 clean
+build), rounded to 1 ps. The hand-off constraints take them from that run's
+report. The second clean build of release 1.1 had 586.3, 478.9 and 415.7 ps on
+``clk_core``. Its ECO step had routed the register tree's root net again. The
+trunk is now held as routed after detailed route, so that the register tree
+moves by 0.2 ps at SS from detailed route to sign-off, and the working build of
+release 1.2, whose top was built from another detailed route, read 570.6 ps,
+3.7 ps later than the clean build (run record Top clock trunk: insertion delay
+from the tree stage to sign-off). The late change keeps the clock tree frozen,
+so its targets are the base's.
 
 The tolerance follows from the output hold margin at FF. A neighbouring clock
 that is late eats into the hold margin of the block's outputs, and into the
 setup margin of its inputs, which is over 100 ps at SS. In the top's sign-off
-run the smallest output hold slack at FF is 28.1 ps in mode func and 24.7 ps in
+run the smallest output hold slack at FF is 30.8 ps in mode func and 27.5 ps in
 mode shift, both at ``hdr_data[3768]``, and the slices' views read hold at
 their outputs up to 5.9 ps better than the slices' netlists at FF (run record
 Top Liberty views against flat timing, section Slice views against the slice's
-netlist). That leaves 18.8 ps, and 15 ps leaves 3.8 ps of it. A neighbouring
+netlist). That leaves 21.6 ps, and 15 ps leaves 6.6 ps of it. A neighbouring
 clock that is early eats into the hold margin of the inputs, so the requirement
 stays that it is not early. Release 1.1 stated 30 ps, which its own sign-off
 run did not support: its smallest output hold slack at FF was 14.3 ps in mode
-func and 10.8 ps in mode shift. Flat timing of the working build leaves at
+func and 10.8 ps in mode shift. Flat timing of the clean build leaves at
 least 19.5 ps of hold on every path at SS and 4.1 ps at FF, the latter inside a
 slice.
 
@@ -425,8 +427,8 @@ grid above the bumps comes on top of it.
      - 21 mV
 
 The slice alone, fed where the top's M7 straps cross its M6 pins, signed off at
-0.39% on ``VSS`` and 0.36% on ``VDD`` in the working build of release 1.2 (run
-record Release 1.2 working build).
+0.39% on ``VSS`` and 0.36% on ``VDD`` in the clean build of release 1.2 (run
+record Release 1.2 clean build).
 
 The specification allows 3 mW for each SRAM at full read rate. The kit's SRAM
 views draw about 3.4 mW a macro when clocked every cycle, 3.23 mW of internal
@@ -451,8 +453,8 @@ its views and so counted every macro twice.
    * - Static IR drop, slice
      - 0.39% on ``VSS`` and 0.36% on ``VDD``, within 1%
    * - Static IR drop, top
-     - 1.86% on ``VSS`` and 1.62% on ``VDD``, within 2%, at the column's link
-       clock buffers in the strip; 2.25% and 1.97% summed with the slice's
+     - 1.87% on ``VSS`` and 1.61% on ``VDD``, within 2%, at the column's link
+       clock buffers in the strip; 2.27% and 1.97% summed with the slice's
 
 Revisions
 ---------
@@ -582,9 +584,9 @@ With several corners defined, each pair takes its corner's ``-corner`` option.
 
 A tool that takes one library for both checks must time setup with the late
 model and hold with the early one in runs of their own. The late model alone
-does not bound hold: its arcs are up to 40.4 ps later than the early model's
-at SS, 28.1 ps at TT and 21.6 ps at FF, all at ``axi_arready`` (run record Top
-Liberty views against flat timing, section Early and late views).
+does not bound hold: its arcs are up to 38.8 ps later than the early model's
+at SS, 26.4 ps at TT and 20.2 ps at FF, all at ``axi_arready``, in the clean
+build of release 1.2 (run record Release 1.2 clean build).
 
 Figures in the Liberty views that rest on the SRAMs' timing are estimates,
 because the SRAMs have a typical view only and carry a 10% derate at every

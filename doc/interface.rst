@@ -368,8 +368,8 @@ port registers, not to the ``clk`` pin. The clock tree is built to a target
 insertion delay from ``clk`` to those registers, given with its tolerance in
 the integration notes from the signed-off layout. The parser's, deparser's
 and control fabric's clocks must arrive at their own registers with the same
-insertion delay, within that tolerance. The target is 571 ps at SS, 464 ps at TT
-and 401 ps at FF to the ``clk_core`` port registers and 612, 495 and 427 ps to
+insertion delay, within that tolerance. The target is 567 ps at SS, 461 ps at TT
+and 398 ps at FF to the ``clk_core`` port registers and 608, 492 and 424 ps to
 the ``clk_ctrl`` ones. The neighbouring clocks may arrive up to 15 ps later than
 the target and not earlier (integration notes, section Clocks).
 

@@ -262,3 +262,21 @@ standard-cell area without taps and fill.
      - 0
      - router 0, deck clean beyond stock blocks
      - 3,822
+   * - Release 1.2 clean build, both levels and revisions, ``make signoff`` with --record from an empty folder
+     - ``release_1_2_clean_build.rst``
+     - GDS, SIGNOFF PASS at both levels in both revisions, 23 of 23 steps passed
+     - +12.2
+     - 0
+     - +5.1 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,824
+   * - Release 1.2 clean build, release runs of both levels and revisions
+     - ``release_1_2_clean_build.rst``
+     - SIGNOFF PASS with --release, 29 to 31 checks, faults 8 of 8 at the top
+     - +12.2
+     - 0
+     - +5.1 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,824

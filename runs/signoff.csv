@@ -26,28 +26,28 @@ encap_slice-eco,synth_cells,5930
 encap_slice-eco,timed_endpoints,9444
 encap_slice-eco,wire_length_um,148702
 srv6_encap,bench_headers_per_kcycle,1000
-srv6_encap,cell_area_um2,3822.29
+srv6_encap,cell_area_um2,3823.87
 srv6_encap,core_area_um2,166844
 srv6_encap,die_area_um2,169128
 srv6_encap,excepted_endpoints,72
 srv6_encap,exceptions,8
-srv6_encap,hold_slack_ns,0.005533
+srv6_encap,hold_slack_ns,0.005138
 srv6_encap,period_ns,0.83333
-srv6_encap,power_mw,352.281
-srv6_encap,setup_slack_ns,0.021734
+srv6_encap,power_mw,352.293
+srv6_encap,setup_slack_ns,0.012152
 srv6_encap,synth_cells,16508
 srv6_encap,timed_endpoints,22758
-srv6_encap,wire_length_um,587514
+srv6_encap,wire_length_um,587700
 srv6_encap-eco,bench_headers_per_kcycle,1000
-srv6_encap-eco,cell_area_um2,3822.29
+srv6_encap-eco,cell_area_um2,3823.87
 srv6_encap-eco,core_area_um2,166844
 srv6_encap-eco,die_area_um2,169128
 srv6_encap-eco,excepted_endpoints,72
 srv6_encap-eco,exceptions,8
-srv6_encap-eco,hold_slack_ns,0.005533
+srv6_encap-eco,hold_slack_ns,0.005138
 srv6_encap-eco,period_ns,0.83333
-srv6_encap-eco,power_mw,352.384
-srv6_encap-eco,setup_slack_ns,0.021733
+srv6_encap-eco,power_mw,352.396
+srv6_encap-eco,setup_slack_ns,0.012151
 srv6_encap-eco,synth_cells,16508
 srv6_encap-eco,timed_endpoints,22758
-srv6_encap-eco,wire_length_um,587514
+srv6_encap-eco,wire_length_um,587700

@@ -141,16 +141,43 @@ top's registers now move by 0.1 ps at SS, where the second build's moved by
 within 0.6 ps of sign-off at SS, and 9.4 ps early at FF. The tree stage's own
 report, on M5's wire, still reads 616.4 ps at SS.
 
+Second build
+------------
+
+The clean build of release 1.2 built the top from its own placement, with the
+trunk held as routed, and gives the second build of the flow as it now is (run
+record Release 1.2 clean build). Mean arrival at the top's registers, in ps:
+
+==========================================  ===========  ==============
+Stage and parasitics                        Clean build  Working build
+==========================================  ===========  ==============
+Tree stage, fitted clock wire, SS           570.5        570.6
+Detailed route, extracted, SS               566.7        570.7
+Sign-off database, ``final.spef``, SS       566.9        570.6
+Sign-off database, ``final.spef``, FF       398.0        400.9
+==========================================  ===========  ==============
+
+From detailed route to sign-off the clean build's registers moved by 0.2 ps,
+and the two builds differ by 3.7 ps at SS at sign-off, where the two builds of
+release 1.1 differed by 27.9 ps. The tree stage still reads both within 0.1 ps
+on the fitted wire. The difference comes from detailed route, whose clean
+build read 4.0 ps earlier.
+
+The global route's guides show where the trunk's channel nets take M2, the
+same in both builds. ``clknet_column_4`` and ``clknet_column_6`` have 38.8 and
+55.9 um of M2 guide, each in one gcell row at the north edge of slice 0 and of
+slice 1, from x = 153.9 and 136.8 um to 190.4 um, beside the east column buffer
+that drives them. In the first of these stretches the row carries eleven M4
+guides of column nets to the slices' pins. The other clock nets above the leaves have M2 and M3 guides only at their
+pins. Why the router gave these two nets M2 there, below their layer range,
+rather than overflow, was not found.
+
 What was not shown
 ------------------
 
-- Two builds of the flow as it is now were not compared. This build reused
-  the second build's detailed route, whose top registers read 7.2 ps earlier
-  than the first build's at that stage, from trees that read 3.2 ps apart at
-  the tree stage. A clean build gives the next such pair.
 - The tree is not built on the fitted wire, and the fit is from one build.
-- Why the trunk's channel nets take M2, below the clock's layer range, was not
-  found.
+- Why the global router gives two of the trunk's channel nets M2, below the
+  clock's layer range, was not found.
 - The ECO still routes a trunk net again when it resizes a cell on it for
-  setup or slew, other than a link's clock buffer. None was resized in this
+  setup or slew, other than a link's clock buffer. None was resized in either
   build.
