@@ -6,8 +6,8 @@ commit 3812702, with an empty build folder, ran ``SIGNOFF_FLAGS=--record make
 signoff`` once. It exited 0 with all 23 steps passed in 202 min. The release
 runs of both levels in both revisions followed in the same folder. The clone's
 ``runs/signoff.csv`` and layout pictures are the ones committed with this
-record. The tag ``release-1.2`` is on the commit that adds this record, which
-differs from 3812702 only in documents, records and pictures.
+record. The tag ``release-1.2`` is on a later commit, which differs from
+3812702 only in documents, records and pictures.
 
 The build
 ---------

@@ -441,6 +441,18 @@ hold at the inputs read better in the direction that the slice's missing clock
 wire gives, as traced above at ``hdr_data[298]``, but these ports were not
 traced one by one.
 
+``write_timing_model`` counts a driving cell on the clock port into every arc.
+The slice's view session drives ``clk`` with the top's leaf buffer and sets the
+net from ``clk`` to its loads to 0 ps, so that only the leaf buffer's edge
+enters the view. To see whether its delay enters too, the SS view of the
+release 1.2 clean build's slice was written again in a scratch folder from
+constraints with no driver on ``clk`` and no net delay set, and compared value
+by value with the flow's view, which that session reproduced byte for byte.
+No arc or check value of the 599 pins differs by more than 1.4 ps (``req_tag[8]``
+and ``hdr_tag[5]``), and the mean insertion delay reads 215.8 against
+215.1 ps. The driver therefore adds no cell delay to the arcs. The FF and
+typical views were not written this way.
+
 Not checked in this section
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
