@@ -127,7 +127,7 @@ set delays [expr {$corner eq "slow" ? {max min} : {min}}]
 set file [open $report w]
 close $file
 proc boundary_report {title pins delay} {
-  set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+  set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     fail "no $delay path through $title"
   }
@@ -147,9 +147,11 @@ foreach delay [expr {$mode eq "func" ? $delays : {}}] {
 }
 
 # The whole design, and the verdict
+# find_timing_paths gives one path for each path group, in the groups' order, so the
+# paths are sorted by slack to make the first the worst of both clocks.
 set failures 0
 foreach delay $delays {
-  set path [lindex [find_timing_paths -path_delay $delay] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
   if {$path eq ""} {
     fail "no $delay path"
   }
