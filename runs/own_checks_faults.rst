@@ -70,11 +70,21 @@ copied built file by writing a new file beside it and renaming it over the copy.
      - ``ERROR chain 33: 24 of 65 bits wrong``, ``SCAN SHIFT FAIL``
    * - Flat timing
      - ``srv6_encap``: ``flat_timing_slice_port_detour``, release
-     - the 664 signal nets at the slice's ports given four times their
+     - the 664 signal nets at the slice's ports given ten times their
        resistance and capacitance in the slice's SS parasitics
-       (``spef_scale_ports.py``)
-     - ``worst max slack of the flat design at slow: -17.9 ps``, from
-       ``gen_port[7].u_link.inst_data[35]`` to ``u_slice_7``
+       (``spef_scale_ports.py``); four times until release 2.0
+     - release 1.2, four times: ``worst max slack of the flat design at slow:
+       -17.9 ps``, from ``gen_port[7].u_link.inst_data[35]`` to ``u_slice_7``;
+       release 2.0, ten times: ``-121.2 ps``, from
+       ``gen_port[4].u_link.inst_data[24]`` to ``u_slice_4``
+
+On the release 2.0 layout, four times left ``+2.2 ps`` and the release run of
+the top failed its faults check on this entry
+(``runs/release_2_0_clean_build.rst``). The slices' inputs there have about
+33 ps of flat setup margin, against 17 ps at release 1.2, so the detour was made
+ten times the length. The ten-times figure above is from the script run by hand
+on the first clean build of release 2.0, with the fault applied to a copy of
+the slice's parasitics.
 
 The flat timing entry runs ``scripts/flat_timing.tcl`` at SS in mode func as
 ``make flat-timing-final`` does, with the reference pins that the rule's last

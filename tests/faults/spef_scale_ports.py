@@ -3,7 +3,7 @@
 given FACTOR times its resistance and capacitance, as a detour of FACTOR times the
 wire's length would give it. The clock's net is left as it is.
 
-    python3 tests/faults/spef_scale_ports.py build/srv6_encap/slice/encap_slice.slow.spef 4
+    python3 tests/faults/spef_scale_ports.py build/srv6_encap/slice/encap_slice.slow.spef 10
 """
 
 import os
