@@ -334,3 +334,21 @@ standard-cell area without taps and fill.
      - 0
      - router 0, deck clean beyond stock blocks
      - 3,819
+   * - Release 2.0, first clean build from a fresh clone of 7e64937, ``make signoff`` with --record, and the release runs
+     - ``release_2_0_clean_build.rst``
+     - GDS, SIGNOFF PASS at both levels in both revisions, 29 of 29 steps in 230 min, every stage identical to the working build; the top's base release run failed its faults check on a fault entry too weak for the new margin
+     - +26.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,819
+   * - Timing of the release 2.0 layout at 1.3 GHz, no repair
+     - ``speed_grade_read.rst``
+     - read of the routed layout only
+     - -98.3
+     - -5,227.6 (flat)
+     - +2.3 (FF, flat)
+     - 0
+     - not run
+     - 3,819

@@ -48,9 +48,23 @@ clock enable stuck at 1) only keep a gate open more often, which changes
 nothing at the ports. The command set them aside by its rule, and neither the
 design nor the bench was changed for them. Mutant 2 of the slice
 (``list_3[0]`` stuck at 0 in the slab clock enables) was also set aside by that
-rule, without proof. It would stop the banks of group 1 in lookups of group 1,
-so a bench run could show it as old slab words in a beat, but the command did
-not run it and neither did we.
+rule, without proof. It stops the banks of group 1 in lookups of group 1, so
+that they give the words of their last read. It was applied by hand to line 50
+of ``rtl/slice/slice_slab.sv`` in a scratch copy of the repository, and the
+locked slice bench was run on it from that copy's root::
+
+    signoff run signoff/encap_slice.toml --only bench -j 4 --out ../mut2/out
+
+The bench caught it in seven of its eight runs. Every failure is on a lookup
+of an odd list, whose slab words lie in group 1::
+
+    FAIL  bench        4 of 11 items passed, 17 s
+    fail run/test=workload: BENCH FAIL, after: ERROR workload cycle 460: list 153 requested at 454: got valid 1 last 1 count 1 tag ad9f data 0000...c795d5f4e9c50000000000000000000
+    fail run/test=install: BENCH FAIL, after: ERROR install cycle 307: list 3 requested at 301: ...
+
+The saturate run passed on the mutant. Why it does not see the fault was not
+looked into. No test was added for this mutant, since the locked bench catches
+it.
 
 The top's survivors are the release 1.2 survivors under new numbers: 18 is the
 former 17 (header bit 3 written inverted), 25 the former 24 (staging of slab

@@ -23,37 +23,55 @@ the expander and beat registers in the east region.
 Release 2.0 gates the clock of each SRAM macro, so that a macro is clocked only
 for the edges that access it. A slice draws 14.7 mW on the workload, against
 42.8 mW at release 1.2 and the specification's goal of 28.0 mW, and nothing at
-the ports changes: the locked release 1.2 bench and vectors pass unchanged. The
-release is built in the working build with `SIGNOFF_FLAGS=--record make
-signoff`, started again once after fixes, which then exited 0 with all 29 steps
-passed (`runs/release_2_0_build.rst`). It has not yet been built from a fresh
-clone, and the `--release` runs of release 2.0 have not been made.
+the ports changes: the locked release 1.2 bench and vectors pass unchanged.
 
-| Level | Revision | Sign-off run of `make signoff` |
-|---|---|---|
-| `encap_slice` | base | SIGNOFF PASS, 29 checks, with its three fault entries |
-| `encap_slice` | late change | SIGNOFF PASS, 28 checks |
-| `srv6_encap` | base | SIGNOFF PASS, 30 checks, with its four fault entries outside release runs |
-| `srv6_encap` | late change | SIGNOFF PASS, 29 checks |
+Release 2.0 was built from a fresh clone of commit 7e64937 with an empty build
+folder. `SIGNOFF_FLAGS=--record make signoff` passed all 29 steps in 230 min,
+and the layout of every stage at both levels came out identical to that of the
+working build of the same commit (`runs/release_2_0_clean_build.rst`). Three of
+the four release runs passed. The top's base revision failed its faults check:
+the fault entry `flat_timing_slice_port_detour` no longer made flat timing fail,
+since the slices' inputs gained margin. The entry now plants a ten-times detour
+in place of four times, and release 2.0 is built a second time from an empty
+folder at the commit that carries the fix. It is tagged `release-2.0` only once
+that build and its release runs pass.
 
+| Level | Revision | Sign-off run of `make signoff`, first clean build | Release run, first clean build |
+|---|---|---|---|
+| `encap_slice` | base | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `encap_slice` | late change | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `srv6_encap` | base | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, faults 7 of 8 |
+| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+
+`signoff/pending` holds no rows: nothing is open in the sign-off command at
+either level. The project's own checks in `make signoff` all passed: flat
+timing and the Liberty comparison in both revisions, the four-state
+simulations, scan shift, the SLVT share, the floorplan check, the counter bench
+and proof, and the summed and full-rate drops in both revisions.
 
 The slice's tree stage hangs the eleven gates on a trunk buffer through a
 buffer for each group of nearby gates and keeps every macro clock pin at least
 60 ps ahead of the flops' mean at SS (70.8 ps reached, 71.7 ps on the final
 layout). The record `runs/encap_slice_sram_gating.rst` covers the faults that
-the first builds showed and their fixes. `make signoff` now resumes a stopped
-run: each sign-off run and own check is skipped when it passed before on the
-same content of its inputs. The top's placement now repeats from the same
-inputs, since `optimize_mirroring`, which ordered nets of equal length by their
-memory addresses, is replaced by a pass in database order.
+the first builds showed and their fixes. `make signoff` resumes a stopped run:
+each sign-off run and own check is skipped when it passed before on the same
+content of its inputs. The top's placement repeats from the same inputs, since
+`optimize_mirroring`, which ordered nets of equal length by their memory
+addresses, is replaced by a pass in database order.
 
 Open items:
 
 - The slice's hold margin is +0.3 ps at FF, on a scan hop that the last ECO
   round left at its estimate. A third round left -0.2 ps and was not kept.
+- The flat timing script's verdict read the `clk_core` path group only, so
+  the builds of 7e64937 printed +32.9 ps where the worst path across both
+  clocks has +29.9 ps, on `clk_ctrl`. The script is mended
+  (`runs/flat_timing_groups.rst`), and the second clean build is the first
+  `make signoff` to run it.
 - The late change's own layout rules still go by file dates, not content.
 - The slice's flow still calls `optimize_mirroring`. Its databases repeated
-  between the two clean builds of release 1.2, which is no proof.
+  between the clean build and the working build of release 2.0, on one machine
+  with one thread count, which is no proof.
 - The slices' Liberty views leave out the slice's own wire from `clk` to its
   first clock buffer, about 6.5 ps at SS, and read output hold optimistically
   at SS; flat timing of the top stays the check across the hierarchy.
@@ -67,20 +85,22 @@ Release 1.2 is tagged `release-1.2`, release 1.1 `release-1.1` and release 1.0
 
 ## Targets and results
 
-Figures are from the sign-off runs of the release 2.0 build, in
-`SIGNOFF_FLAGS=--record make signoff` (`runs/release_2_0_build.rst`), unless
-the row names another run.
+Figures are from the sign-off runs of the first release 2.0 clean build of commit
+7e64937, in `SIGNOFF_FLAGS=--record make signoff`
+(`runs/release_2_0_clean_build.rst`), unless the row names another run. The
+working build (`runs/release_2_0_build.rst`) gave the same figures, and
+`runs/signoff.csv` is the first clean build's.
 
 | Target | Specification | Base revision | Late change | Run |
 |---|---|---|---|---|
-| Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup +14.1 ps (SS), hold +0.3 ps (FF), both modes | setup +13.1 ps, hold +0.3 ps | sign-off, `runs/release_2_0_build.rst` |
-| Core clock, top | as above, slices by their routed views | setup +26.7 ps (SS), hold +5.2 ps (FF) and +22.2 ps (SS), both modes | setup +26.7 ps, hold +5.2 ps (FF) | sign-off, `runs/release_2_0_build.rst` |
-| Flat timing, top | setup and hold across the hierarchy, every mode and corner | setup +32.9 ps at SS; hold +19.4 ps at SS and +2.3 ps at FF, both modes | setup +20.7 ps at SS (`probe_len` of slice 0); hold as in the base | `make -f flow/top.mk flat-timing-final`, `make -f eco/late_change.mk eco-flat-timing` |
+| Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup +14.1 ps (SS), hold +0.3 ps (FF), both modes | setup +13.1 ps, hold +0.3 ps | sign-off, `runs/release_2_0_clean_build.rst` |
+| Core clock, top | as above, slices by their routed views | setup +26.7 ps (SS), hold +5.2 ps (FF) and +22.2 ps (SS), both modes | setup +26.7 ps, hold +5.2 ps (FF) | sign-off, `runs/release_2_0_clean_build.rst` |
+| Flat timing, top | setup and hold across the hierarchy, every mode and corner | setup +29.9 ps at SS, on `clk_ctrl` (+32.9 ps on `clk_core`); hold +19.4 ps at SS and +2.3 ps at FF, both modes | setup +20.7 ps at SS (`probe_len` of slice 0); hold as in the base | `make -f flow/top.mk flat-timing-final`, `make -f eco/late_change.mk eco-flat-timing`, `runs/flat_timing_groups.rst` |
 | Top clock | one insertion delay for all port registers, stated for chip integration | `clk_core` port registers at 511.5 / 411.7 / 353.1 ps (SS / TT / FF), `clk_ctrl` at 549.9 / 441.1 / 377.7 ps; port skew 9.6 and 4.3 ps at SS; clock-pin slew 35.0 ps at TT; targets 512 / 412 / 353 and 550 / 441 / 378 ps, neighbours no earlier and up to 15 ps later | the same (frozen tree) | sign-off, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | 1,000 | bench check, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | 6 cycles | both benches |
-| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 6,003 synthesized, 8,267 placed as sign-off counts them | 94 added, 1 removed, none moved | `runs/synthesis.rst`, `runs/release_2_0_build.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,945 placed as sign-off counts them, with the column repeaters, clock and hold buffers | none added or moved | `runs/synthesis.rst`, `runs/release_2_0_build.rst` |
+| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 6,003 synthesized, 8,267 placed as sign-off counts them | 94 added, 1 removed, none moved | `runs/synthesis.rst`, `runs/release_2_0_clean_build.rst` |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,945 placed as sign-off counts them, with the column repeaters, clock and hold buffers | none added or moved | `runs/synthesis.rst`, `runs/release_2_0_clean_build.rst` |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | the same | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.3% after placement, 52.9% at sign-off | | `make check-floorplan`, sign-off |
 | Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | the same | `runs/encap_slice_route.rst` |
@@ -91,7 +111,7 @@ the row names another run.
 | Slew | 320 ps at most | worst 317 ps at SS (top) | the same | sign-off |
 | Power | goals of 28.0 mW a slice and 235.0 mW for the top on the workload | slice 14.7 mW, top 127.4 mW on the whole workload run (estimates, typical-only SRAM views); 42.8 and 352.3 mW at release 1.2 | slice 14.7 mW | sign-off, `scripts/power_by_macro.py` |
 | Static IR drop | 1% slice, 2% top, 3% summed, with 3 mW per SRAM at full read rate | at the workload: slice 0.21% / 0.24% (VSS / VDD), top 1.75% / 1.57%, summed 1.96% / 1.81%; every SRAM clocked in every cycle: slice 0.24% / 0.28%, top 1.84% / 1.69%, summed 2.09% / 1.96% | slice the same | sign-off, `scripts/ir_full_rate.py`, `scripts/check_ir_sum.py` |
-| Run time | `make signoff` within 5 hours | not measured from an empty folder for release 2.0; the top's build took 132 min (3 h 22 min for the whole run at release 1.2) | | `runs/release_2_0_build.rst` |
+| Run time | `make signoff` within 5 hours | 230 min from an empty folder, of which the top's build took 138 min | | `runs/release_2_0_clean_build.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
