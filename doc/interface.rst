@@ -63,9 +63,13 @@ Containers
 A beat carries up to four 128-bit containers. Container ``c`` is
 ``hdr_data[128c+127:128c]``, and its bit 127 is the first bit of the IPv6
 address on the wire. Container 0 is the destination address and containers 1
-to 3 are the SRH segment list in order. For a block of ``B`` bits (32 or 48),
-the block fills container bits ``127`` down to ``128-B``, and uSID slot ``s``
-of a container fills bits ``127-B-16s`` down to ``112-B-16s``.
+to 3 are the SRH segment list in path order (container 1 follows the
+destination address). For a block of ``B`` bits (32 or 48), the block fills
+container bits ``127`` down to ``128-B``, and uSID slot ``s`` of a container
+fills bits ``127-B-16s`` down to ``112-B-16s``. A REPLACE-C-SID container
+without a block is read from its low end, so its first C-SID is in bits 15:0
+and its unused slots are at the top (Compressed SRv6 Segment List Encoding,
+section 4.2.1).
 
 For a usable header with ``n`` uSIDs (``u[0]`` to ``u[n-1]``), the containers
 are built as follows. A uSID slot with no uSID to carry holds zero, and
@@ -79,7 +83,7 @@ NEXT-C-SID     block, then ``u[kP]`` to ``u[kP+P-1]`` in    ``max(1, ceil(n/P))`
                (6 for a 32-bit block, 5 for a 48-bit one)
 REPLACE-C-SID  ``k = 0``: block, then ``u[0]`` in slot 0.   ``1`` for ``n <= 1``,
                ``k >= 1``: ``u[8k-7]`` to ``u[8k]`` in      else
-               bits 127:112 down to 15:0, with no block     ``1 + ceil((n-1)/8)``
+               bits 15:0 up to 127:112, with no block       ``1 + ceil((n-1)/8)``
 =============  ===========================================  =====================
 
 The largest count is 4 (NEXT-C-SID, 48-bit block, 16 uSIDs). A header that is
@@ -88,7 +92,8 @@ zero. A list with no uSIDs gives one container that holds the block alone.
 
 Example: a 32-bit block ``0x20010DB8`` with NEXT-C-SID and uSIDs ``0x0100`` to
 ``0x0106`` (7 uSIDs) gives two containers, ``2001:0db8:0100:0101:0102:0103:
-0104:0105`` and ``2001:0db8:0106::``.
+0104:0105`` and ``2001:0db8:0106::``. With REPLACE-C-SID the same list gives
+``2001:0db8:0100::`` and ``::0106:0105:0104:0103:0102:0101``.
 
 Slice partition ``encap_slice``
 -------------------------------

@@ -174,9 +174,11 @@ def containers(entry, count, flavor, usids):
         elif k == 0:
             value = block | (carried[0] << (CONTAINER_BITS - bits - 16))
         else:
+            # An SRH container is read from its low end (Compressed SRv6
+            # Segment List Encoding, section 4.2.1)
             value = 0
             for slot in range(8):
-                value |= carried[8 * k - 7 + slot] << (CONTAINER_BITS - 16 - 16 * slot)
+                value |= carried[8 * k - 7 + slot] << (16 * slot)
         result.append(value)
     return result
 
@@ -560,14 +562,14 @@ def self_test():
     replace = list(range(0xE000, 0xE010))
     test.beat("replace count 1", lookup_of(0, block32, FLAVOR_REPLACE, replace[:1]), ["2001:db8:e000::"])
     test.beat("replace count 2", lookup_of(0, block32, FLAVOR_REPLACE, replace[:2]),
-              ["2001:db8:e000::", "e001::"])
+              ["2001:db8:e000::", "::e001"])
     test.beat("replace count 9", lookup_of(0, block32, FLAVOR_REPLACE, replace[:9]),
-              ["2001:db8:e000::", "e001:e002:e003:e004:e005:e006:e007:e008"])
+              ["2001:db8:e000::", "e008:e007:e006:e005:e004:e003:e002:e001"])
     test.beat("replace count 10", lookup_of(0, block32, FLAVOR_REPLACE, replace[:10]),
-              ["2001:db8:e000::", "e001:e002:e003:e004:e005:e006:e007:e008", "e009::"])
+              ["2001:db8:e000::", "e008:e007:e006:e005:e004:e003:e002:e001", "::e009"])
     test.beat("replace 48 count 16", lookup_of(1, block48, FLAVOR_REPLACE, replace),
-              ["fc00:1:2:e000::", "e001:e002:e003:e004:e005:e006:e007:e008",
-               "e009:e00a:e00b:e00c:e00d:e00e:e00f:0"])
+              ["fc00:1:2:e000::", "e008:e007:e006:e005:e004:e003:e002:e001",
+               "0:e00f:e00e:e00d:e00c:e00b:e00a:e009"])
 
     # Headers that are not usable
     for flavor in (2, 3):
@@ -603,7 +605,7 @@ def self_test():
     engine.install(0, 20, colliding[4], 1, [0x0002])
     test.check("changed usid", engine.slices[0].lookup(20).data >> 64 & 0xFFFF, 0x0002)
     test.beat("lookup of list 11", engine.lookup(0, 11),
-              ["fc00:0:0:1::", "2:3:4:5:6:7:8:9", "a:b:c:d:e:f:10:0"])
+              ["fc00:0:0:1::", "9:8:7:6:5:4:3:2", "0:10:f:e:d:c:b:a"])
     engine.remove(0, 11)
     test.check("remove", engine.status(), 0x20 | 0x2 | 1 << 6 | 11 << 19)
     test.check("lookup after remove", engine.lookup(0, 11), Beat(1, 1, 0, 0, 0))

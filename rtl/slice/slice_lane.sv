@@ -33,7 +33,10 @@ module slice_lane #(
     int usid;
     block_granules = long_block ? 3 : 2;
     if (replace_packing && index > 0) begin
-      usid = 8 * index - 7 + granule;
+      // An SRH container is read from its low end, so its first C-SID is in
+      // granule 7 and its unused slots are at the top (Compressed SRv6
+      // Segment List Encoding, section 4.2.1).
+      usid = 8 * index - granule;
     end
     else if (granule < block_granules) begin
       return SOURCE_BLOCK;

@@ -323,8 +323,9 @@ module encap_slice_tb;
       data[127:0] = container;
       for (int k = 1; k < containers; k++) begin
         container = '0;
+        // An SRH container is read from its low end (RFC 9800)
         for (int s = 0; s < 8; s++) begin
-          container[127 - 16 * s -: 16] = usid_of(slab, 8 * k - 7 + s, usids);
+          container[16 * s +: 16] = usid_of(slab, 8 * k - 7 + s, usids);
         end
         data[128 * k +: 128] = container;
       end

@@ -168,10 +168,11 @@ package encap_tb_pkg;
       data[127:0] = container;
       for (int k = 1; k < containers; k++) begin
         container = 128'd0;
+        // An SRH container is read from its low end (RFC 9800)
         for (int slot = 0; slot < 8; slot++) begin
           index = 8 * k - 7 + slot;
           if (index < count) begin
-            container[127 - 16 * slot -: 16] = usids[16 * index +: 16];
+            container[16 * slot +: 16] = usids[16 * index +: 16];
           end
         end
         data[128 * k +: 128] = container;
