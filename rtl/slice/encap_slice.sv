@@ -118,6 +118,7 @@ module encap_slice #(
   // Request
   slice_request u_request (
     .clk            (clk),
+    .rst_n          (rst_n),
     .reset_n        (reset_n),
     .req_valid      (req_valid),
     .req_list       (req_list),
@@ -391,6 +392,7 @@ module encap_slice #(
     .LANES (LANES)
   ) u_expander (
     .clk        (clk),
+    .rst_n      (rst_n),
     .reset_n    (reset_n),
     .valid_4    (valid_4),
     .usable_4   (usable_4),

@@ -7,6 +7,7 @@ module slice_expander #(
   parameter int LANES = 4
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset_n,
 
   input  logic         valid_4,
@@ -35,6 +36,9 @@ module slice_expander #(
   logic [15:0] tag_5;
 
   logic         live;
+  logic         valid_beat;
+  logic [15:0]  tag_beat;
+  logic [511:0] data_beat;
   logic         hold;
   logic         second;
   logic [2:0]   total;
@@ -125,26 +129,39 @@ module slice_expander #(
       .length    (length_5),
       .block     (block_5),
       .usids     (usids_masked),
-      .container (beat_data[128*lane +: 128])
+      .container (data_beat[128*lane +: 128])
     );
   end
 
   if (LANES < 4) begin : unused_lanes
-    assign beat_data[511:128*LANES] = '0;
+    assign data_beat[511:128*LANES] = '0;
   end
 
   // Beat
-  assign beat_valid = valid_5 & reset_n;
-  assign beat_tag = beat_valid ? tag_5 : 16'd0;
+  assign valid_beat = valid_5 & reset_n;
+  assign tag_beat = valid_beat ? tag_5 : 16'd0;
 
   if (LANES < 4) begin : two_beats
     // The first beat of a long header keeps the cycle 4 register for the
     // second beat, so the request behind it is dropped.
+    logic cut;
+
     assign hold = valid_5 & ~second & (total > 3'(LANES));
+
+    // A first beat due at the edge at which the pin first samples rst_n at 0
+    // is cut with its count, tag and data, since the reset clears its second
+    // beat.
+    assign cut = hold & ~rst_n;
+    assign beat_valid = valid_beat & ~cut;
     assign beat_last = beat_valid & ~hold;
+    assign beat_tag = cut ? 16'd0 : tag_beat;
+    assign beat_data = cut ? 512'd0 : data_beat;
 
     always_comb begin
-      if (second) begin
+      if (cut) begin
+        beat_count = 3'd0;
+      end
+      else if (second) begin
         beat_count = total - 3'(LANES);
       end
       else if (hold) begin
@@ -170,7 +187,10 @@ module slice_expander #(
     assign hold = 1'b0;
     assign second = 1'b0;
     assign dropped = 1'b0;
+    assign beat_valid = valid_beat;
     assign beat_last = beat_valid;
+    assign beat_tag = tag_beat;
+    assign beat_data = data_beat;
     assign beat_count = total;
   end
 

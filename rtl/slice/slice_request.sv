@@ -2,6 +2,7 @@
 // high at an edge at which req_ready is high.
 module slice_request (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset_n,
 
   input  logic        req_valid,
@@ -16,13 +17,15 @@ module slice_request (
 );
 
   // Accepted request
+  // req_ready also falls on the pin's own low sample, so that no request is
+  // accepted at the edge at which the logic behind it enters reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       req_ready <= 1'b0;
       valid_1 <= 1'b0;
     end
     else begin
-      req_ready <= req_ready | tables_cleared;
+      req_ready <= rst_n & (req_ready | tables_cleared);
       valid_1 <= req_valid & req_ready;
     end
   end
