@@ -39,6 +39,10 @@ step counter-bench make counter-bench
 # base RTL, and its directed cases fail on the base RTL
 step late-change-rtl make eco-rtl ECO_OUT=build/ci/eco
 
+# Directed cases of the container order and the core reset's edges, with two and
+# four lanes
+step directed tests/directed/run.sh
+
 # No control output unknown after reset, in a four-state simulation
 step four-state tests/four_state/run.sh rtl
 
