@@ -335,9 +335,12 @@ When ``rst_n`` rises, the slices clear their tables for 256 cycles with
 pin register, so ``req_ready`` is 1 from the 260th core edge after the first
 edge that samples ``rst_n`` at 1, which is 217 ns. This count follows from the
 RTL's register depths and the slice's count in the interface specification,
-section Reset and table clearing. It was not measured at the top's ports. AXI
-transfers are accepted a few cycles later, once ``probe_ready`` of all eight
-slices has reached the AXI slave. A scan test leaves every table and register
+section Reset and table clearing, and the directed case ``ready_at_top_reset``
+(``tests/directed``) shows it at the top's ports. ``probe_ready`` of all eight slices then passes the register
+beside each slice's bus, the engine's ready register and the AXI slave's ready
+register, so the first AXI transfer is accepted at the first control edge at or
+after core edge 264, 4 or 5 core cycles after ``req_ready`` rises, depending on
+the control clock's phase. A scan test leaves every table and register
 in an arbitrary state, so functional use after a scan test must begin with
 ``rst_n``.
 

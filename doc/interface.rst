@@ -166,8 +166,8 @@ and every request slot is accepted otherwise.
 The beat's contents follow from the header word and dictionary entry that the
 lookup reads. The header is read in cycle ``t+1`` and the dictionary and slab
 words in cycle ``t+3``. An install never delays a lookup. ``hdr_count`` is the
-container count from the table above, ``hdr_last`` is 1 on every beat, and
-``hdr_data`` holds the containers. ``hdr_valid`` is 0 in cycles with no beat,
+container count from the table above, ``hdr_last`` is 1 on every beat of a
+four-lane slice, and ``hdr_data`` holds the containers. ``hdr_valid`` is 0 in cycles with no beat,
 and then ``hdr_last``, ``hdr_count``, ``hdr_tag`` and ``hdr_data`` are 0 too.
 A header whose way points at an invalid dictionary entry is looked up as
 written: the beat carries that entry's block field and length.
@@ -188,9 +188,11 @@ probes and table clearing access the macros as before.
 With fewer than four lanes, a header of more than ``LANES`` containers leaves
 in two beats, in cycles ``t+6`` and ``t+7``. The first has ``hdr_last`` at 0
 and carries containers 0 to ``LANES-1``, the second carries the rest in lanes
-0 onwards, and ``hdr_count`` counts the containers of each beat. A request in
-the slot after such a list is dropped, gives no beat and pulses ``stat_miss``.
-The built design has four lanes, so this case does not arise in it.
+0 onwards, and ``hdr_count`` counts the containers of each beat. Lanes that
+carry no container are zero. A request in the slot after such a list is
+dropped, gives no beat and pulses ``stat_miss`` in cycle ``t+7`` of its own
+slot, with the ``stat_`` outputs of the list's second beat. The built design
+has four lanes, so this case does not arise in it.
 
 Events
 ~~~~~~
@@ -271,9 +273,11 @@ Reset and table clearing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice registers ``rst_n`` at its pin and resets its logic from that copy.
-While reset is applied, ``req_ready``, ``hdr_valid``, ``probe_ack``,
-``probe_ready`` and the ``stat_`` outputs are 0, from the second edge after
-``rst_n`` is first sampled at 0 at the slice's pin. When reset ends, the slice
+While reset is applied, ``hdr_valid``, ``probe_ack``, ``probe_ready`` and the
+``stat_`` outputs are sampled at 0 from the second edge after ``rst_n`` is
+first sampled at 0 at the slice's pin. ``req_ready`` falls at that first low
+sample itself, so it is sampled at 0 from the first edge after it, the edge at
+which the logic enters reset. When reset ends, the slice
 writes zero to all 256 words of both header macros and to all 64 dictionary
 rows, in 256 cycles, with ``req_ready`` and ``probe_ready`` at 0. If ``rst_n``
 is first sampled at 1 at the slice's pin at edge ``f``, both outputs are 1
@@ -284,8 +288,12 @@ outputs then rise together. A lookup accepted in the first cycle of
 
 A reset abandons the lookups and the command in flight. Each lookup accepted
 before the reset gives either its correct beat, at its fixed latency, or no
-beat at all, and no beat leaves while the slice is in reset. A command that
-was outstanding gets no ``probe_ack``.
+beat at all, and no beat leaves while the slice is in reset. A beat or
+``probe_ack`` due at the first edge after the first low sample still leaves,
+and a command still outstanding after that edge gets no ``probe_ack``. The
+exception is the first beat of a two-beat header (fewer than four lanes),
+which is dropped with its count, tag and data, since the reset clears its
+second beat.
 
 Staged header and slab words are kept through a reset. The slice's logic sees
 the reset one edge after the pin does, so a command sampled at the pin
@@ -412,6 +420,11 @@ Install registers         kept                         cleared to zero
 ``STATUS.error``          kept                         cleared
 ========================  ===========================  ===========================
 
+In a core reset the slices' pins sample ``rst_n`` three core edges after the
+top's pin. The slices' ``req_ready`` is therefore sampled at 0 from the fourth
+core edge after the top's first low sample, and ``hdr_valid`` from the
+fifth.
+
 While the AXI slave accepts no transfer, ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are 0. A response already given (``axi_bvalid`` or
 ``axi_rvalid`` at 1) is held until it is taken, except in a control reset,
@@ -494,7 +507,8 @@ Bits   Field         Meaning
 
 Fields 1 to 3 and 6 to 28 form the *result*. The result is cleared to zero
 when a start is accepted and by a core reset, and is written when the command
-completes.
+completes, at the core edge at which ``busy`` falls. A read that shows ``busy``
+at 0 therefore shows the final result.
 
 Commands
 ~~~~~~~~

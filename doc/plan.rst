@@ -493,7 +493,7 @@ derivation must be confirmed against the RTL once it is written.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes four stages on its way to the slice logic. Let the port be
+``rst_n`` passes four registers on its way to the slice logic. Let the port be
 sampled low at core edges 0 to ``N-1``, for a length of ``N`` cycles.
 
 .. list-table:: Core reset pipeline
@@ -504,32 +504,35 @@ sampled low at core edges 0 to ``N-1``, for a length of ``N`` cycles.
      - Register
      - Logic behind it held in reset at core edges
    * - 1
-     - top register on ``rst_n``, in the south strip
-     - 1 to ``N`` (engine, counters, status result)
+     - early register on ``rst_n``, in the south strip
+     - 1 to ``N`` (the core's readiness as the AXI slave sees it)
    * - 2
+     - core reset register
+     - 2 to ``N+1`` (engine, counters, status result)
+   * - 3
      - top-side slice register, one for each slice, beside the north-edge bus
      - 
-   * - 3
+   * - 4
      - slice pin register
      - 
-   * - 4
+   * - 5
      - slice logic, reset from the pin register's copy
-     - 3 to ``N+2``
+     - 4 to ``N+3``
 
 The slice logic is thus held in reset two edges after the top logic. Three
 paths cross between them, and each sets a bound on ``N``.
 
 - Commands to a slice pass two registers (the top-side register and the slice
   pin register), the same depth as the reset. The engine's last live edge is
-  edge 0, so its last command reaches the slice logic at edge 3, which is
+  edge 1, so its last command reaches the slice logic at edge 4, which is
   already a reset edge. No command sent before the reset runs after it, for any
   ``N`` of 1 or more.
 - Responses and events from a slice (``probe_ack``, ``probe_ready`` and the
   ``stat_`` outputs) leave from the slice's output registers and pass the
-  top-side register. The slice logic's last live edge is edge 2, so a response
-  or event registered then reaches the engine or the counters at edge 4. They
+  top-side register. The slice logic's last live edge is edge 3, so a response
+  or event registered then reaches the engine or the counters at edge 5. They
   must still be held in reset there, which needs ``N`` of at least 4. From
-  edge 5 on the top then sees the slice's reset values, so at its first live
+  edge 6 on the top then sees the slice's reset values, so at its first live
   edge the engine reads ``probe_ready`` at 0 and waits for the table clearing,
   and the counters start at zero.
 - Every valid bit of the lookup pipeline and of the install sequencer has a
@@ -546,21 +549,23 @@ The need is therefore 4 core cycles, and the specified minimum of 8 cycles is
 twice that. The margin of 4 cycles covers a transit register added on every
 north-edge net, in the reset and in both directions of the bus, if the placed
 top needs one. Each such register delays the slice's reset and the response by
-one cycle, and the need then rises to 6. It also covers one more register in
-the top's own reset path, for example one that lets the AXI slave see the core
-reset a cycle before the engine does. Where the top-side response registers
+one cycle, and the need then rises to 6. The early register, which lets the
+AXI slave see the core reset a cycle before the engine does, is already
+counted above. Where the top-side response registers
 carry a reset themselves, the need falls by one.
 
 The tables are usable again about 260 cycles (217 ns) after ``rst_n`` rises.
-The slice logic leaves reset three edges after the port, clears its header and
+The slice logic leaves reset four edges after the port, clears its header and
 dictionary rows in 256 cycles, and then raises ``req_ready`` and
-``probe_ready``. The AXI slave accepts again a few cycles after that, once
-``probe_ready`` of all eight slices has reached it. The exact count follows
-from the RTL's depths.
+``probe_ready``. The AXI slave accepts again at the first control edge at or
+after the 264th core edge, 4 or 5 core cycles after ``req_ready`` rises, once
+``probe_ready`` of all eight slices has passed the register beside each
+slice's bus, the engine's ready register and the slave's ready register.
 
 Two cases at the start of a core reset need care. A lookup whose beat has not
 reached the east register by edge 3 gives no beat, since the reset empties the
-pipeline there. The AXI slave's ready outputs are ``clk_ctrl`` registers. The
+pipeline at edge 4. With fewer than four lanes, a header whose first beat is
+due at edge 3 gives no beat either, since its second beat would be cut. The AXI slave's ready outputs are ``clk_ctrl`` registers. The
 slave stops raising them as soon as the core reset reaches the top, but a ready
 output that is already high completes its handshake at the next control edge.
 That transfer is handled as one made just before the reset. A register write
