@@ -13,14 +13,16 @@ set_routing_resources 1
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # Timing repair on global-route parasitics, then hold with the test inputs free,
-# as after the tree
+# as after the tree. Setup repair keeps every buffer. Its buffer removal took out
+# 90 of the tree stage's hold buffers, which the hold round then put back in part,
+# and the slice left global route at -220.2 ps of setup and -20.1 ps of hold.
 estimate_parasitics -global_routing
 report_stage_timing grt_before_repair
 global_route -start_incremental
 unset_case_analysis [get_ports $static_test_ports]
 repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc $sdc_file
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_utilization $max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization
 unset_case_analysis [get_ports $static_test_ports]
 set_false_path -from [get_ports $static_test_ports]
@@ -30,6 +32,18 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
+
+# A last setup round, by sizing only, on the final global routes. The rounds above
+# time the nets that they change on placement estimates until the incremental
+# route ends, and left -17.8 ps that this round sees and repairs.
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_utilization $max_utilization \
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_sized.rpt
 
 # Antennas: the kit's technology LEF states no antenna rule and the platform has
 # no diode cell, so the check runs and repair has nothing to insert
