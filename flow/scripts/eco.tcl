@@ -94,6 +94,51 @@ repair_hold
 read_sdc $sdc_file
 flow_exceptions
 
+# Drivers of nets over the slew limit on the routed parasitics, one drive strength
+# up. repair_design times the nets here on wire load models (EST-0027), and it
+# passed over a 19 fF net whose AO21x1 driver slewed 321.9 ps at SS.
+proc upsize_slew_drivers {} {
+  set report $::report_dir/${::eco_name}_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  foreach line [split [read_file $report] \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    regsub -all {([][])} $name {\\\1} pattern
+    set net [get_nets -of_objects [get_pins $pattern]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach instance [dict keys $drivers] {
+    set master [get_property [get_cells [regsub -all {([][])} $instance {\\\1}]] ref_name]
+    if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base drive suffix vt]} {
+      puts "eco: no stronger cell for $instance ($master)"
+      continue
+    }
+    set current [string map {p .} $drive]
+    set stronger ""
+    foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+      set cell [get_name $lib_cell]
+      if {![regexp {x([0-9p]+)f?_ASAP7} $cell -> other]} {
+        continue
+      }
+      set other [string map {p .} $other]
+      if {$other > $current && ($stronger eq "" || $other < [lindex $stronger 0])} {
+        set stronger [list $other $cell]
+      }
+    }
+    if {$stronger eq ""} {
+      puts "eco: no stronger cell for $instance ($master)"
+      continue
+    }
+    replace_cell $instance [lindex $stronger 1]
+    puts "eco: $instance $master -> [lindex $stronger 1] for slew"
+  }
+}
+upsize_slew_drivers
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
