@@ -394,10 +394,10 @@ port registers, not to the ``clk`` pin. The clock tree is built to a target
 insertion delay from ``clk`` to those registers, given with its tolerance in
 the integration notes from the signed-off layout. The parser's, deparser's
 and control fabric's clocks must arrive at their own registers with the same
-insertion delay, within that tolerance. The target is 567 ps at SS, 461 ps at TT
-and 398 ps at FF to the ``clk_core`` port registers and 608, 492 and 424 ps to
-the ``clk_ctrl`` ones. The neighbouring clocks may arrive up to 15 ps later than
-the target and not earlier (integration notes, section Clocks).
+insertion delay, within that tolerance. The targets for both clocks at SS, TT
+and FF are given once, in the integration notes, section Clocks, from the top's
+sign-off report. The neighbouring clocks may arrive up to 15 ps later than the
+target and not earlier.
 
 Reset
 ~~~~~

@@ -123,7 +123,9 @@ make ci
 ```
 
 This is what `.ci/run` calls. It compares the locked limits, runs both
-levels' benches, coverage and mutants in the sign-off command, builds the
+levels' benches, coverage and mutants in the sign-off command, runs the
+directed cases of the container order and the core reset's edges with two and
+four lanes (`tests/directed/run.sh`), builds the
 slice through placement with its gates on constraints, macros and supplies,
 checks the floorplan, and runs the early sign-off of both levels. It ends with
 a line that counts the passed and failed steps.
