@@ -352,3 +352,12 @@ standard-cell area without taps and fill.
      - 0
      - not run
      - 3,819
+   * - Container order and core reset edges, the mended RTL built again by ``make signoff`` with --record
+     - ``container_order_and_reset.rst``
+     - GDS; slice SIGNOFF PASS in both revisions; top SIGNOFF FAIL in both on one short to VSS on M6
+     - +18.4 (slice), +23.1 (top)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0; one short in the top's GDS
+     - 3,819

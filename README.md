@@ -20,28 +20,35 @@ the expander and beat registers in the east region.
 
 ## Status
 
-Release 2.0 gates the clock of each SRAM macro, so that a macro is clocked only
-for the edges that access it. A slice draws 14.7 mW on the workload, against
-42.8 mW at release 1.2 and the specification's goal of 28.0 mW, and nothing at
-the ports changes: the locked release 1.2 bench and vectors pass unchanged.
+The slice's RTL now mends three faults. REPLACE-C-SID containers after the first
+carry their C-SIDs from their low end (Compressed SRv6 Segment List Encoding,
+section 4.2.1). `req_ready` falls at the pin's first low sample of `rst_n`, so
+no request is accepted at the edge at which the slice's logic enters reset.
+With fewer than four lanes, a first beat whose second beat a core reset would
+clear is dropped. The locked benches and vectors hold the new container order,
+and `tests/directed/run.sh` shows each mend (`runs/container_order_and_reset.rst`).
 
-Release 2.0 was built from a fresh clone of commit 7e64937 with an empty build
-folder. `SIGNOFF_FLAGS=--record make signoff` passed all 29 steps in 230 min,
-and the layout of every stage at both levels came out identical to that of the
-working build of the same commit (`runs/release_2_0_clean_build.rst`). Three of
-the four release runs passed. The top's base revision failed its faults check:
-the fault entry `flat_timing_slice_port_detour` no longer made flat timing fail,
-since the slices' inputs gained margin. The entry now plants a ten-times detour
-in place of four times, and release 2.0 is built a second time from an empty
-folder at the commit that carries the fix. It is tagged `release-2.0` only once
-that build and its release runs pass.
+The slice, the top and the late change were built again from the mended RTL by
+`SIGNOFF_FLAGS=--record make signoff`. Both slice revisions are signed off. The
+top fails its routing and LVS checks in both revisions on one short, between a
+column repeater's `inst_data` net to slice 6 and the VSS grid on M6, which is
+not yet repaired, so this layout has no hand-off views. The slice flow needed
+two changes on the way (global route keeps every buffer in setup repair and
+sizes once more on the final routes, and the ECO upsizes the drivers of nets
+over the slew limit).
 
-| Level | Revision | Sign-off run of `make signoff`, first clean build | Release run, first clean build |
-|---|---|---|---|
-| `encap_slice` | base | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `encap_slice` | late change | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `srv6_encap` | base | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, faults 7 of 8 |
-| `srv6_encap` | late change | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Level | Revision | Sign-off run of `make signoff` |
+|---|---|---|
+| `encap_slice` | base | SIGNOFF PASS, 29 checks |
+| `encap_slice` | late change | SIGNOFF PASS, 28 checks |
+| `srv6_encap` | base | SIGNOFF FAIL, routing and lvs (one short) |
+| `srv6_encap` | late change | SIGNOFF FAIL, routing and lvs (the same short) |
+
+Release 2.0, which gates the clock of each SRAM macro (a slice draws 14.6 mW on
+the workload against 42.8 mW at release 1.2 and the goal of 28.0 mW), was built
+from a fresh clone of commit 7e64937 and signed off in all four configurations
+(`runs/release_2_0_clean_build.rst`). It was not tagged, and its RTL has the
+faults above.
 
 `signoff/pending` holds no rows: nothing is open in the sign-off command at
 either level. The project's own checks in `make signoff` all passed: flat
@@ -61,13 +68,9 @@ addresses, is replaced by a pass in database order.
 
 Open items:
 
-- The slice's hold margin is +0.3 ps at FF, on a scan hop that the last ECO
-  round left at its estimate. A third round left -0.2 ps and was not kept.
-- The flat timing script's verdict read the `clk_core` path group only, so
-  the builds of 7e64937 printed +32.9 ps where the worst path across both
-  clocks has +29.9 ps, on `clk_ctrl`. The script is mended
-  (`runs/flat_timing_groups.rst`), and the second clean build is the first
-  `make signoff` to run it.
+- The top's short to VSS on M6 (above). The top's global route still lets
+  setup repair remove buffers, which the slice no longer does.
+- The new layout has no clean build from a fresh clone and no `--release` runs.
 - The late change's own layout rules still go by file dates, not content.
 - The slice's flow still calls `optimize_mirroring`. Its databases repeated
   between the clean build and the working build of release 2.0, on one machine
@@ -88,8 +91,11 @@ Release 1.2 is tagged `release-1.2`, release 1.1 `release-1.1` and release 1.0
 Figures are from the sign-off runs of the first release 2.0 clean build of commit
 7e64937, in `SIGNOFF_FLAGS=--record make signoff`
 (`runs/release_2_0_clean_build.rst`), unless the row names another run. The
-working build (`runs/release_2_0_build.rst`) gave the same figures, and
-`runs/signoff.csv` is the first clean build's.
+working build (`runs/release_2_0_build.rst`) gave the same figures. The layout
+of the mended RTL is not yet signed off at the top, so its figures stand in
+`runs/container_order_and_reset.rst` and in `runs/signoff.csv`, which its runs
+wrote: slice setup +18.4 ps at SS and hold +5.3 ps at FF, 14.6 mW, top setup
++23.1 ps and hold +5.2 ps, 127.4 mW.
 
 | Target | Specification | Base revision | Late change | Run |
 |---|---|---|---|---|
