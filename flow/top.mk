@@ -148,7 +148,8 @@ $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/top_eco.sha256
 # repair resizes drivers over their slew limit and routes the faults' nets again.
 # A round whose check lists the same faults as the one before has changed nothing:
 # the router put them back where they were, and they are left to sign-off's own
-# rule check, which in the fourth build counted none of the two so left.
+# rule check, which in the fourth build counted none of the two so left. A short is
+# never left: sign-off counts every one.
 top-repair: $(TOP_OUT)/5_4_repair.odb
 REPAIR_ENV := $(TOP_ENV) REPAIR_STEP=check REPAIR_CHECK_BASE=$(TOP_OUT)/reports/repair_base.rpt
 $(TOP_OUT)/reports/repair_base.rpt: $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/top_repair.sha256
@@ -169,6 +170,7 @@ $(TOP_OUT)/5_4_repair.odb: $(TOP_OUT)/5_3_eco.odb $(TOP_OUT)/reports/repair_base
 	      $(TOP_OUT)/reports/repair_check_$$((round - 1)).rpt.targets; then \
 	    echo "repair: the router put the same faults back, left to sign-off's rule check:"; \
 	    cat $(TOP_OUT)/reports/repair_check_$$round.rpt.targets; \
+	    if grep -q '^Short' $(TOP_OUT)/reports/repair_check_$$round.rpt.targets; then echo "repair: a short is left"; exit 1; fi; \
 	    mv $(TOP_OUT)/5_4_repair_in.odb $@; exit 0; \
 	  fi; \
 	  if [ $$round -eq 3 ]; then echo "repair: rule faults left after three repairs"; exit 1; fi; \

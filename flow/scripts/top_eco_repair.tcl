@@ -325,6 +325,103 @@ if {[dict size $reroute] == 0} {
   exit
 }
 
+# A net shorted to a supply net can have its global route under a strap of the
+# same layer. A port 6 column net had its M7 guide in the GCell column that the
+# M7 VSS strap at x = 33.6 um nearly fills, and the router ran it beside the strap
+# in turns, crossing under it on M6 into the slice's VSS straps in every round.
+# Such a guide moves one GCell off the strap, and a guide on the layer below joins
+# each of its ends to the GCell that it left.
+set tech [[ord::get_db] getTech]
+set shifted_guides 0
+set shorted [dict create]
+foreach fault $faults {
+  lassign $fault type sources
+  if {![regexp {net:(VDD|VSS)( |$)} $sources -> supply]} {
+    continue
+  }
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name] && $name ne $supply} {
+      dict set shorted $name $supply
+    }
+  }
+}
+dict for {name supply} $shorted {
+  set net [find_net $name]
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    continue
+  }
+  set reach [[lindex $guides 0] getBox]
+  foreach guide $guides {
+    $reach merge [$guide getBox]
+  }
+  set straps {}
+  foreach special_wire [[$block findNet $supply] getSWires] {
+    foreach candidate [$special_wire getWires] {
+      if {![$candidate isVia] && [$candidate xMax] > [$reach xMin] && [$candidate xMin] < [$reach xMax] \
+          && [$candidate yMax] > [$reach yMin] && [$candidate yMin] < [$reach yMax]} {
+        lappend straps [list [$candidate getTechLayer] [$candidate xMin] [$candidate yMin] [$candidate xMax] [$candidate yMax]]
+      }
+    }
+  }
+  foreach guide $guides {
+    set layer [$guide getLayer]
+    set box [$guide getBox]
+    set upright [expr {[$box dy] > [$box dx]}]
+    set strap ""
+    foreach candidate $straps {
+      lassign $candidate strap_layer x0 y0 x1 y1
+      if {$strap_layer ne $layer} {
+        continue
+      }
+      if {$upright} {
+        set covered [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+        set along [expr {$y0 <= [$box yMin] && $y1 >= [$box yMax]}]
+        set across [$box dx]
+      } else {
+        set covered [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        set along [expr {$x0 <= [$box xMin] && $x1 >= [$box xMax]}]
+        set across [$box dy]
+      }
+      if {$along && 2 * $covered > $across} {
+        set strap $candidate
+      }
+    }
+    if {$strap eq ""} {
+      continue
+    }
+
+    # Away from the strap's centre, by one GCell
+    if {$upright} {
+      set step [expr {[lindex $strap 1] + [lindex $strap 3] > 2 * [$box xCenter] ? -[$box dx] : [$box dx]}]
+      set moved [odb::new_Rect [expr {[$box xMin] + $step}] [$box yMin] [expr {[$box xMax] + $step}] [$box yMax]]
+      set size [$box dx]
+      set ends [list [list [$box yMin] [expr {[$box yMin] + $size}]] [list [expr {[$box yMax] - $size}] [$box yMax]]]
+    } else {
+      set step [expr {[lindex $strap 2] + [lindex $strap 4] > 2 * [$box yCenter] ? -[$box dy] : [$box dy]}]
+      set moved [odb::new_Rect [$box xMin] [expr {[$box yMin] + $step}] [$box xMax] [expr {[$box yMax] + $step}]]
+      set size [$box dy]
+      set ends [list [list [$box xMin] [expr {[$box xMin] + $size}]] [list [expr {[$box xMax] - $size}] [$box xMax]]]
+    }
+    set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $layer $layer $moved 0
+    foreach end $ends {
+      lassign $end low high
+      if {$upright} {
+        set joint [odb::new_Rect [expr {min([$box xMin], [$moved xMin])}] $low [expr {max([$box xMax], [$moved xMax])}] $high]
+      } else {
+        set joint [odb::new_Rect $low [expr {min([$box yMin], [$moved yMin])}] $high [expr {max([$box yMax], [$moved yMax])}]]
+      }
+      odb::dbGuide_create $net $below $below $joint 0
+    }
+    puts [format "repair: %s guide on %s moved %.3f um off the %s strap at %.3f um" $name [$layer getName] \
+      [expr {double($step) / $units}] $supply [expr {double($upright ? [lindex $strap 1] : [lindex $strap 2]) / $units}]]
+    incr shifted_guides
+  }
+}
+puts "repair: $shifted_guides guides moved off supply straps"
+
 # The nets keep their guides and lose their wires
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
