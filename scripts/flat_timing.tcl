@@ -165,6 +165,15 @@ foreach delay $delays {
 }
 report_tns -digits 1
 
+# Hold at the outputs, which bounds how late chip integration may clock the
+# block's neighbours (integration notes, section Clocks)
+set path [lindex [find_timing_paths -to [all_outputs] -path_delay min -sort_by_slack] 0]
+if {$path eq ""} {
+  fail "no min path to an output"
+}
+puts [format "worst min slack at the outputs at %s: %.1f ps, from %s to %s" $corner [get_property $path slack] \
+  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
 if {$failures > 0} {
   puts "FAIL flat timing at $corner in mode $mode: negative slack, see $report"
   exit 1
