@@ -395,9 +395,8 @@ insertion delay from ``clk`` to those registers, given with its tolerance in
 the integration notes from the signed-off layout. The parser's, deparser's
 and control fabric's clocks must arrive at their own registers with the same
 insertion delay, within that tolerance. The targets for both clocks at SS, TT
-and FF are given once, in the integration notes, section Clocks, from the top's
-sign-off report. The neighbouring clocks may arrive up to 15 ps later than the
-target and not earlier.
+and FF and the tolerance are given once, in the integration notes, section
+Clocks, from the top's sign-off report.
 
 Reset
 ~~~~~

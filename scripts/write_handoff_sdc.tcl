@@ -45,7 +45,7 @@ puts $file "# srv6_encap, mode $mode, written from the routed top with every ref
 puts $file "# Port delays count from the mean clock arrival at the block's port registers. The"
 puts $file "# parser's, deparser's and control fabric's clocks must reach their own registers at"
 puts $file "# the same insertion delay from the chip's clock root: [dict get $targets clk_core] ps at SS / TT / FF"
-puts $file "# for clk_core ([dict get $targets clk_ctrl] ps for clk_ctrl), up to 15 ps later and not earlier."
+puts $file "# for clk_core ([dict get $targets clk_ctrl] ps for clk_ctrl), up to 5 ps later and not earlier."
 if {$mode eq "func"} {
   puts $file "# clk_ctrl is made inside the block from clk at its control gate. It rises on every other"
   puts $file "# rising edge of clk_core, one core edge after each edge that samples ctrl_phase at 1."
