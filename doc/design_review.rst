@@ -222,18 +222,17 @@ cover them.
        target insertion delay and its tolerance, from the signed-off layout,
        are stated for chip integration.
      - Sign-off timing slack on the port budgets and the skew at port
-       registers, and the figure in the integration notes once the top is
-       signed off. The slice's whole run passes both, with 24.1 ps of skew at
-       its port registers at SS. The top's tree gives its registers and the
-       slices' one arrival within 9.2 ps at SS on global routes. The top's
-       sign-off passed its port skew check on both clocks in the second clean
-       build and in the clean build of release 1.2 (2.2 ps on ``clk_core``
-       and 5.6 ps on ``clk_ctrl`` at SS), and the integration notes state the
-       target and a tolerance of 15 ps from that run. The hand-off
-       constraints now take the target from the top's sign-off run of the same
-       layout, and the trunk is held as routed after detailed route, so that
-       the target moves by 0.2 ps from detailed route to sign-off, and by
-       3.7 ps between two builds of the top from their own detailed routes
+       registers, and the figure in the integration notes. The slice's
+       sign-off passes both, with 27.2 ps of skew at its port registers at
+       SS. The top's sign-off passes its port skew check on both clocks (1.5 ps
+       on ``clk_core`` and 6.3 ps on ``clk_ctrl`` at SS), and the integration
+       notes state the target from that run and a tolerance of 5 ps, derived
+       from the smallest output hold slack at FF in sign-off and in flat timing
+       (``runs/top_strap_short.rst``). The hand-off constraints take the
+       target from the top's sign-off run of the same layout, and the trunk is
+       held as routed after detailed route, so that the target moved by 0.2 ps
+       from detailed route to sign-off, and by 3.7 ps between two builds of the
+       top from their own detailed routes at release 1.2
        (``runs/srv6_encap_clock_trunk.rst``,
        ``runs/release_1_2_clean_build.rst``).
    * - RR-1

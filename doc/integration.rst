@@ -10,9 +10,10 @@ section Top level ``srv6_encap``. These notes give what chip integration must
 provide and what it receives.
 
 Both revisions of the top are signed off. The figures below come from the
-whole sign-off runs of the second clean build (run record Second clean build:
-one make signoff from an empty folder) or, where they say so, of an earlier
-build named with its run record.
+whole sign-off runs of the working build of commit 9ee917d, one ``make
+signoff`` with ``--record`` (run record Top repair of a column net under a
+supply strap), or, where they say so, of an earlier build named with its run
+record.
 
 Outline and pins
 ----------------
@@ -238,53 +239,42 @@ this reference in the routed block.
      - Late change
    * - Target insertion delay from ``clk`` to the ``clk_core`` port
        registers, SS, TT, FF
-     - 512, 412, 353 ps
+     - 591, 481, 416 ps
      - the base's (frozen tree)
    * - Target insertion delay to the ``clk_ctrl`` port registers, SS, TT, FF
-     - 550, 441, 378 ps
+     - 633, 513, 443 ps
      - the base's (frozen tree)
    * - Tolerance of the neighbouring clocks against the target
-     - no earlier, up to 15 ps later
+     - no earlier, up to 5 ps later
      - the base's
    * - Measured, ``clk_core`` port registers, SS, TT, FF
-     - 511.5, 411.7, 353.1 ps
+     - 590.6, 480.8, 416.3 ps
      - the same
    * - Measured, ``clk_ctrl`` port registers, SS, TT, FF
-     - 549.9, 441.1, 377.7 ps
+     - 633.3, 513.1, 442.9 ps
      - the same
 
 The targets are the mean clock arrival at the port registers in the top's
-sign-off run of the release 2.0 build (run record Release 2.0 build), rounded
-to 1 ps. The hand-off constraints take them from that run's report. They are
-55 ps earlier at SS than at release 1.2 (567 and 608 ps), because the slices'
-own trees are new. The history below is that of release 1.2. The second clean build of release 1.1 had 586.3, 478.9 and 415.7 ps on
-``clk_core``. Its ECO step had routed the register tree's root net again. The
-trunk is now held as routed after detailed route, so that the register tree
-moves by 0.2 ps at SS from detailed route to sign-off, and the working build of
-release 1.2, whose top was built from another detailed route, read 570.6 ps,
-3.7 ps later than the clean build (run record Top clock trunk: insertion delay
-from the tree stage to sign-off). The late change keeps the clock tree frozen,
-so its targets are the base's.
+sign-off run of this build, rounded to 1 ps. The hand-off constraints take them
+from that run's report. The late change keeps the clock tree frozen, so its
+targets are the base's.
 
 The tolerance follows from the output hold margin at FF. A neighbouring clock
 that is late eats into the hold margin of the block's outputs, and into the
-setup margin of its inputs, which is over 100 ps at SS. In the top's sign-off
-run the smallest output hold slack at FF is 30.8 ps in mode func and 27.5 ps in
-mode shift, both at ``hdr_data[3768]``, and the slices' views read hold at
-their outputs up to 5.9 ps better than the slices' netlists at FF (run record
-Top Liberty views against flat timing, section Slice views against the slice's
-netlist). That leaves 21.6 ps, and 15 ps leaves 6.6 ps of it. A neighbouring
-clock that is early eats into the hold margin of the inputs, so the requirement
-stays that it is not early. Release 1.1 stated 30 ps, which its own sign-off
-run did not support: its smallest output hold slack at FF was 14.3 ps in mode
-func and 10.8 ps in mode shift. Flat timing of the clean build leaves at
-least 19.5 ps of hold on every path at SS and 4.1 ps at FF, the latter inside a
-slice.
+setup margin of its inputs, whose smallest slack at SS is 32.4 ps. In the top's
+sign-off run the smallest output hold slack at FF is 14.3 ps in mode func and
+11.1 ps in mode shift, both at ``hdr_data[3963]``. Flat timing of the same
+layout, with the slices' netlists and parasitics, reads 12.3 ps in mode func
+and 14.9 ps in mode shift at that port. The smaller figure of each mode leaves
+11.1 ps, and 5 ps leaves 6.1 ps of it. A neighbouring clock that is early eats
+into the hold margin of the inputs, whose smallest slack at FF is 17.4 ps at
+``ctrl_phase``, so the requirement stays that it is not early. Flat timing
+leaves at least 5.2 ps of hold on every path at FF, inside a slice.
 
-Inside the slice, the routed tree takes 215.1 ps at SS, 160.1 ps at TT and
-128.5 ps at FF from the slice's ``clk`` pin to the mean of its registers, with
-65 ps of skew at SS and 24 ps among its port registers (slice sign-off run, run
-record Slice power grid over the macros, section Results). These figures take
+Inside the slice, the routed tree takes 209.2 ps at SS, 155.3 ps at TT and
+124.3 ps at FF from the slice's ``clk`` pin to the mean of its registers, as
+the slice's views of this build give it. The slice's sign-off run reads 68.7 ps
+of skew at SS, and 27.2 ps among its port registers. The insertion figures take
 the edge of the top's leaf buffer at ``clk`` and leave out that buffer's delay,
 as the slice's Liberty views do (``flow/scripts/slice_view_timing.tcl``).
 
@@ -430,9 +420,8 @@ grid above the bumps comes on top of it.
      - 3%
      - 21 mV
 
-The slice alone, fed where the top's M7 straps cross its M6 pins, signed off at
-0.21% on ``VSS`` and 0.24% on ``VDD`` at the workload's power in the release 2.0
-build (run record Release 2.0 build).
+The slice alone, fed where the top's M7 straps cross its M6 pins, signs off at
+0.19% on ``VSS`` and 0.24% on ``VDD`` at the workload's power.
 
 From release 2.0 each SRAM's clock stops in the cycles that do not access it,
 so the workload no longer charges every macro the kit's 3.36 mW of a macro
@@ -450,19 +439,19 @@ worst case and the workload figures for its typical load.
    * - Item
      - Figure
    * - Slice power at the workload
-     - 14.7 mW, 21 mA at 0.7 V (42.8 mW at release 1.2)
+     - 14.6 mW, 21 mA at 0.7 V (42.8 mW at release 1.2)
    * - Slice power with every SRAM clocked in every cycle
      - 42.5 mW, 61 mA at 0.7 V, of which 37.0 mW in the 11 macros
    * - Block power at the workload
      - 127.4 mW, 182 mA at 0.7 V (352.3 mW at release 1.2), with each slice at
-       the 14.7 mW of its own sign-off run
+       the 14.6 mW of its own sign-off run
    * - Static IR drop, slice, workload and full rate
-     - 0.21% and 0.24% on ``VSS``, 0.24% and 0.28% on ``VDD``, within 1%
+     - 0.19% and 0.24% on ``VSS``, 0.24% and 0.27% on ``VDD``, within 1%
    * - Static IR drop, top, workload and full rate
-     - 1.75% on ``VSS`` and 1.57% on ``VDD`` at the workload, within 2%, and
-       1.96% and 1.81% summed with the slice's. With every SRAM clocked in
-       every cycle (350.3 mW) our own run reads 1.84% on ``VSS`` and 1.69% on
-       ``VDD`` at the top, and 2.09% and 1.96% summed.
+     - 1.53% on ``VSS`` and 1.58% on ``VDD`` at the workload, within 2%, and
+       1.72% and 1.82% summed with the slice's. With every SRAM clocked in
+       every cycle (350.3 mW) our own run reads 1.63% on ``VSS`` and 1.70% on
+       ``VDD`` at the top, and 1.87% and 1.97% summed.
 
 These figures are estimates, since the SRAMs have typical views only.
 

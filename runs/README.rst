@@ -361,3 +361,12 @@ standard-cell area without taps and fill.
      - 0
      - router 0; one short in the top's GDS
      - 3,819
+   * - Top repair of a column net under the M7 VSS strap, ``make signoff`` with --record from the top's repair stage
+     - ``top_strap_short.rst``
+     - GDS, SIGNOFF PASS at both levels in both revisions, 29 of 29 steps passed
+     - +18.4 (slice), +23.1 (top)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks
+     - 3,819

@@ -37,17 +37,17 @@ srv6_encap,power_mw,127.405
 srv6_encap,setup_slack_ns,0.023127
 srv6_encap,synth_cells,16508
 srv6_encap,timed_endpoints,22758
-srv6_encap,wire_length_um,597691
+srv6_encap,wire_length_um,597687
 srv6_encap-eco,bench_headers_per_kcycle,1000
-srv6_encap-eco,cell_area_um2,3818.79
-srv6_encap-eco,core_area_um2,167076
-srv6_encap-eco,die_area_um2,169361
+srv6_encap-eco,cell_area_um2,3818.75
+srv6_encap-eco,core_area_um2,167123
+srv6_encap-eco,die_area_um2,169408
 srv6_encap-eco,excepted_endpoints,72
 srv6_encap-eco,exceptions,8
-srv6_encap-eco,hold_slack_ns,0.005152
+srv6_encap-eco,hold_slack_ns,0.005158
 srv6_encap-eco,period_ns,0.83333
-srv6_encap-eco,power_mw,127.511
-srv6_encap-eco,setup_slack_ns,0.026676
+srv6_encap-eco,power_mw,127.507
+srv6_encap-eco,setup_slack_ns,0.023128
 srv6_encap-eco,synth_cells,16508
 srv6_encap-eco,timed_endpoints,22758
-srv6_encap-eco,wire_length_um,588346
+srv6_encap-eco,wire_length_um,597687

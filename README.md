@@ -29,20 +29,21 @@ clear is dropped. The locked benches and vectors hold the new container order,
 and `tests/directed/run.sh` shows each mend (`runs/container_order_and_reset.rst`).
 
 The slice, the top and the late change were built again from the mended RTL by
-`SIGNOFF_FLAGS=--record make signoff`. Both slice revisions are signed off. The
-top fails its routing and LVS checks in both revisions on one short, between a
-column repeater's `inst_data` net to slice 6 and the VSS grid on M6, which is
-not yet repaired, so this layout has no hand-off views. The slice flow needed
-two changes on the way (global route keeps every buffer in setup repair and
-sizes once more on the final routes, and the ECO upsizes the drivers of nets
-over the slew limit).
+`SIGNOFF_FLAGS=--record make signoff`, and all four configurations are signed
+off (`runs/container_order_and_reset.rst`, `runs/top_strap_short.rst`). The
+slice flow needed two changes on the way (global route keeps every buffer in
+setup repair and sizes once more on the final routes, and the ECO upsizes the
+drivers of nets over the slew limit). The top's repair stage needed one: a
+column net's global route lay under the M7 VSS strap over the slices, and the
+router crossed the strap on M6 into slice 6's grid. The repair now moves such a
+guide one GCell off the strap, and fails on any short that the router leaves.
 
 | Level | Revision | Sign-off run of `make signoff` |
 |---|---|---|
 | `encap_slice` | base | SIGNOFF PASS, 29 checks |
 | `encap_slice` | late change | SIGNOFF PASS, 28 checks |
-| `srv6_encap` | base | SIGNOFF FAIL, routing and lvs (one short) |
-| `srv6_encap` | late change | SIGNOFF FAIL, routing and lvs (the same short) |
+| `srv6_encap` | base | SIGNOFF PASS, 30 checks |
+| `srv6_encap` | late change | SIGNOFF PASS, 29 checks |
 
 Release 2.0, which gates the clock of each SRAM macro (a slice draws 14.6 mW on
 the workload against 42.8 mW at release 1.2 and the goal of 28.0 mW), was built
@@ -58,7 +59,7 @@ and proof, and the summed and full-rate drops in both revisions.
 
 The slice's tree stage hangs the eleven gates on a trunk buffer through a
 buffer for each group of nearby gates and keeps every macro clock pin at least
-60 ps ahead of the flops' mean at SS (70.8 ps reached, 71.7 ps on the final
+60 ps ahead of the flops' mean at SS (70.3 ps reached, 72.5 ps on the final
 layout). The record `runs/encap_slice_sram_gating.rst` covers the faults that
 the first builds showed and their fixes. `make signoff` resumes a stopped run:
 each sign-off run and own check is skipped when it passed before on the same
@@ -68,9 +69,16 @@ addresses, is replaced by a pass in database order.
 
 Open items:
 
-- The top's short to VSS on M6 (above). The top's global route still lets
-  setup repair remove buffers, which the slice no longer does.
-- The new layout has no clean build from a fresh clone and no `--release` runs.
+- The smallest output hold slack at FF is 11.1 ps (top sign-off, mode shift),
+  against 41.1 ps at release 2.0, and the top's `clk_core` port registers are
+  reached at 590.6 ps at SS against 511.5 ps. The cause was not traced. The
+  tolerance on the neighbouring clocks is therefore 5 ps, where release 2.0
+  stated 15 ps (`doc/integration.rst`, section Clocks).
+- The late change's slice meets setup at SS by 15 fs, on the path from `key[1]`
+  to `probe_len`. Flat timing of the late change's top leaves 6.2 ps on the same
+  path in slice 0.
+- The top's global route still lets setup repair remove buffers, which the
+  slice no longer does.
 - The late change's own layout rules still go by file dates, not content.
 - The slice's flow still calls `optimize_mirroring`. Its databases repeated
   between the clean build and the working build of release 2.0, on one machine
@@ -88,36 +96,32 @@ Release 1.2 is tagged `release-1.2`, release 1.1 `release-1.1` and release 1.0
 
 ## Targets and results
 
-Figures are from the sign-off runs of the first release 2.0 clean build of commit
-7e64937, in `SIGNOFF_FLAGS=--record make signoff`
-(`runs/release_2_0_clean_build.rst`), unless the row names another run. The
-working build (`runs/release_2_0_build.rst`) gave the same figures. The layout
-of the mended RTL is not yet signed off at the top, so its figures stand in
-`runs/container_order_and_reset.rst` and in `runs/signoff.csv`, which its runs
-wrote: slice setup +18.4 ps at SS and hold +5.3 ps at FF, 14.6 mW, top setup
-+23.1 ps and hold +5.2 ps, 127.4 mW.
+Figures are from the sign-off runs and own checks of the working build of
+commit 9ee917d in `SIGNOFF_FLAGS=--record make signoff`
+(`runs/top_strap_short.rst`), unless the row names another run. The figures of
+every sign-off run are in `runs/signoff.csv`, which these runs wrote.
 
 | Target | Specification | Base revision | Late change | Run |
 |---|---|---|---|---|
-| Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup +14.1 ps (SS), hold +0.3 ps (FF), both modes | setup +13.1 ps, hold +0.3 ps | sign-off, `runs/release_2_0_clean_build.rst` |
-| Core clock, top | as above, slices by their routed views | setup +26.7 ps (SS), hold +5.2 ps (FF) and +22.2 ps (SS), both modes | setup +26.7 ps, hold +5.2 ps (FF) | sign-off, `runs/release_2_0_clean_build.rst` |
-| Flat timing, top | setup and hold across the hierarchy, every mode and corner | setup +29.9 ps at SS, on `clk_ctrl` (+32.9 ps on `clk_core`); hold +19.4 ps at SS and +2.3 ps at FF, both modes | setup +20.7 ps at SS (`probe_len` of slice 0); hold as in the base | `make -f flow/top.mk flat-timing-final`, `make -f eco/late_change.mk eco-flat-timing`, `runs/flat_timing_groups.rst` |
-| Top clock | one insertion delay for all port registers, stated for chip integration | `clk_core` port registers at 511.5 / 411.7 / 353.1 ps (SS / TT / FF), `clk_ctrl` at 549.9 / 441.1 / 377.7 ps; port skew 9.6 and 4.3 ps at SS; clock-pin slew 35.0 ps at TT; targets 512 / 412 / 353 and 550 / 441 / 378 ps, neighbours no earlier and up to 15 ps later | the same (frozen tree) | sign-off, `doc/integration.rst` |
+| Core clock, slice | 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup +18.4 ps (SS), hold +5.3 ps (FF) and +7.1 ps (SS), both modes | setup +0.015 ps, hold +5.3 ps | sign-off |
+| Core clock, top | as above, slices by their routed views | setup +23.1 ps (SS), hold +5.2 ps (FF) and +21.7 ps (SS), both modes | setup +23.1 ps, hold +5.2 ps (FF) | sign-off |
+| Flat timing, top | setup and hold across the hierarchy, every mode and corner | setup +28.7 ps at SS; hold +20.6 ps at SS and +5.2 ps at FF, both modes | setup +6.2 ps at SS (`probe_len` of slice 0); hold as in the base | `make -f flow/top.mk flat-timing-final`, `make -f eco/late_change.mk eco-flat-timing` |
+| Top clock | one insertion delay for all port registers, stated for chip integration | `clk_core` port registers at 590.6 / 480.8 / 416.3 ps (SS / TT / FF), `clk_ctrl` at 633.3 / 513.1 / 442.9 ps; port skew 1.5 and 6.3 ps at SS; clock-pin slew 26.4 ps at TT; targets 591 / 481 / 416 and 633 / 513 / 443 ps, neighbours no earlier and up to 5 ps later | the same (frozen tree) | sign-off, `doc/integration.rst` |
 | Throughput | 1,000 headers per 1,000 cycles per slice | 1,000 (slice and top benches) | 1,000 | bench check, both levels |
 | Latency | at most 7 cycles | 6 cycles, asserted on every beat | 6 cycles | both benches |
-| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 6,003 synthesized, 8,267 placed as sign-off counts them | 94 added, 1 removed, none moved | `runs/synthesis.rst`, `runs/release_2_0_clean_build.rst` |
-| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 26,945 placed as sign-off counts them, with the column repeaters, clock and hold buffers | none added or moved | `runs/synthesis.rst`, `runs/release_2_0_clean_build.rst` |
+| Slice cells | about 6,000 (corrected from the first estimate of 24,000), at most 12,000 planned | 5,945 synthesized, 8,156 placed as sign-off counts them | 96 added, 1 removed, none moved | `runs/synthesis.rst`, sign-off |
+| Top cells | about 14,000 (estimate), at most 28,000 planned | 16,508 synthesized, 27,045 placed as sign-off counts them, with the column repeaters, clock and hold buffers | none added or moved | `runs/synthesis.rst`, sign-off |
 | Top outline | slices in one column, channels of 12 um at most | 195.75 by 864.0 um die, channels of 6.48 um | the same | `runs/srv6_encap_place.rst` |
 | Slice utilization | 52% | 52.3% after placement, 52.9% at sign-off | | `make check-floorplan`, sign-off |
-| Slice outline | about 2:1 | 182.79 by 95.04 um core, 1.92:1 | the same | `runs/encap_slice_route.rst` |
-| Macro channels | no overflow, no gcell between macros over 90% | overflow 0, worst 88.9% | | `reports/grt_summary.txt` of the slice |
-| Slice clock | skew and insertion delay; SRAM clock pins at least 60 ps before the flops' mean at SS | 269 ps mean insertion at SS from the pin, 88 ps skew, 17.5 ps at the port registers; clock-pin slew 29.0 ps at TT; latest SRAM pin 70.8 ps ahead at the tree stage and 71.7 ps on the final layout | the same (frozen tree) | sign-off, `runs/encap_slice_sram_gating.rst` |
+| Slice outline | about 2:1 | 183.11 by 95.04 um core, 1.93:1 | the same | `make check-floorplan` |
+| Macro channels | no overflow, no gcell between macros over 90% | overflow 0, worst 90.0%, none over | | `reports/grt_summary.txt` of the slice |
+| Slice clock | skew and insertion delay; SRAM clock pins at least 60 ps before the flops' mean at SS | 260.6 ps mean insertion at SS from the pin, 68.7 ps skew, 27.2 ps at the port registers; clock-pin slew 43.9 ps at TT; latest SRAM pin 70.3 ps ahead at the tree stage and 72.5 ps on the final layout | the same (frozen tree) | sign-off, `reports/final_sram_clocks.rpt` of the slice |
 | SLVT share | at most 25% of cells | 0% at both levels | 0% | `scripts/check_slvt.tcl` |
 | DRC and LVS | no marker beyond a stock block's | 0 and clean at both levels | 0 and clean | sign-off |
-| Slew | 320 ps at most | worst 317 ps at SS (top) | the same | sign-off |
-| Power | goals of 28.0 mW a slice and 235.0 mW for the top on the workload | slice 14.7 mW, top 127.4 mW on the whole workload run (estimates, typical-only SRAM views); 42.8 and 352.3 mW at release 1.2 | slice 14.7 mW | sign-off, `scripts/power_by_macro.py` |
-| Static IR drop | 1% slice, 2% top, 3% summed, with 3 mW per SRAM at full read rate | at the workload: slice 0.21% / 0.24% (VSS / VDD), top 1.75% / 1.57%, summed 1.96% / 1.81%; every SRAM clocked in every cycle: slice 0.24% / 0.28%, top 1.84% / 1.69%, summed 2.09% / 1.96% | slice the same | sign-off, `scripts/ir_full_rate.py`, `scripts/check_ir_sum.py` |
-| Run time | `make signoff` within 5 hours | 230 min from an empty folder, of which the top's build took 138 min | | `runs/release_2_0_clean_build.rst` |
+| Slew | 320 ps at most | worst 311.7 ps at SS (top) | the same | sign-off |
+| Power | goals of 28.0 mW a slice and 235.0 mW for the top on the workload | slice 14.6 mW, top 127.4 mW on the whole workload run (estimates, typical-only SRAM views); 42.8 and 352.3 mW at release 1.2 | slice 14.7 mW, top 127.5 mW | sign-off, `scripts/power_by_macro.py` |
+| Static IR drop | 1% slice, 2% top, 3% summed, with 3 mW per SRAM at full read rate | at the workload: slice 0.19% / 0.24% (VSS / VDD), top 1.53% / 1.58%, summed 1.72% / 1.82%; every SRAM clocked in every cycle: slice 0.24% / 0.27%, top 1.63% / 1.70%, summed 1.87% / 1.97% | the same | sign-off, `scripts/ir_full_rate.py`, `scripts/check_ir_sum.py` |
+| Run time | `make signoff` within 5 hours | 230 min from an empty folder at release 2.0, of which the top's build took 138 min | | `runs/release_2_0_clean_build.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
