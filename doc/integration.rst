@@ -265,7 +265,7 @@ setup margin of its inputs, whose smallest slack at SS is 32.4 ps. In the top's
 sign-off run the smallest output hold slack at FF is 14.3 ps in mode func and
 11.1 ps in mode shift, both at ``hdr_data[3963]``. Flat timing of the same
 layout, with the slices' netlists and parasitics, reads 12.3 ps in mode func
-and 14.9 ps in mode shift at that port. The smaller figure of each mode leaves
+and 14.9 ps in mode shift at that port. The smallest of the four figures is
 11.1 ps, and 5 ps leaves 6.1 ps of it. A neighbouring clock that is early eats
 into the hold margin of the inputs, whose smallest slack at FF is 17.4 ps at
 ``ctrl_phase``, so the requirement stays that it is not early. Flat timing
