@@ -521,6 +521,30 @@ module directed_slice_tb;
     summary = {"t+6 ", seen_text(t + LATENCY), "; no beat after, as expected"};
   endtask
 
+  // A NEXT-C-SID list of 11 uSIDs behind a 48-bit block fills three
+  // containers. With two lanes its second beat carries container 2 in lane 0,
+  // and lane 1, which carries no container, is zero.
+  task automatic case_two_lanes_three_containers();
+    logic [511:0] first;
+    logic [511:0] second;
+    int t;
+
+    install_list(ENTRY_LONG, 5'd11, FLAVOR_NEXT, counting_words(11));
+    request(LIST, TAG, t);
+    run_until(t + LATENCY + 2);
+
+    first = '0;
+    first[127:0] = 128'h2001_0DB8_00AB_0100_0101_0102_0103_0104;
+    first[255:128] = 128'h2001_0DB8_00AB_0105_0106_0107_0108_0109;
+    second = '0;
+    second[127:0] = 128'h2001_0DB8_00AB_010A_0000_0000_0000_0000;
+    check_no_beat("t+1 to t+5", t + 1, t + 5);
+    check_beat("t+6", t + LATENCY, 1'b0, 3'd2, TAG, first);
+    check_beat("t+7", t + LATENCY + 1, 1'b1, 3'd1, TAG, second);
+    check_no_beat("t+8", t + LATENCY + 2, t + LATENCY + 2);
+    summary = {"t+6 ", seen_text(t + LATENCY), "; t+7 ", seen_text(t + LATENCY + 1), ", as expected"};
+  endtask
+
   // No request is accepted at the edge at which the slice's logic enters reset
   task automatic case_ready_at_reset();
     int e0;
@@ -618,6 +642,9 @@ module directed_slice_tb;
     end
     else if (case_name == "two_lanes_reset_second_beat") begin
       case_two_lanes_reset_second_beat();
+    end
+    else if (case_name == "two_lanes_three_containers") begin
+      case_two_lanes_three_containers();
     end
     else if (case_name == "four_lanes_reset_at_beat") begin
       case_four_lanes_reset_at_beat();

@@ -59,6 +59,7 @@ cases=(
     "slice_4 replace_sixteen_usids"
     "slice_2 two_lanes_reset_first_beat"
     "slice_2 two_lanes_reset_second_beat"
+    "slice_2 two_lanes_three_containers"
     "slice_4 four_lanes_reset_at_beat"
     "slice_4 ready_at_reset"
     "slice_4 ready_reset_in_clearing"
