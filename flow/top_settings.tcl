@@ -74,7 +74,9 @@ set south_east_pins {scan_*}
 set south_pin_layers {M5}
 set horizontal_pin_layers {M4 M6}
 set clock_pin_layer M6
-set clock_pin_size {0.4 0.064}
+# The clock pin is one M6 track high, as a wire is. The kit's rule M6.W.3 forbids a
+# horizontal M6 shape whose height is an even multiple of 32 nm, such as 64 nm.
+set clock_pin_size {0.4 0.032}
 
 # Power grid: rails on M1 and M2, and M7, M8 and M9 over the whole die.
 # M7 straps cross each slice at x = 10 um and every 20 um after it, as the slice's
