@@ -53,7 +53,8 @@ and 0.024 by 0.084 um on M5. The north edge has no pins.
      - M4 and M6 in turn, starting on M4
      - 1.212 to 96.060 above the slice's origin
    * - East
-     - ``clk``, 0.400 by 0.064 um, in the channel between slices 3 and 4
+     - ``clk``, 0.400 by 0.032 um (one M6 track), in the channel between
+       slices 3 and 4
      - M6
      - y = 446.032
    * - South
