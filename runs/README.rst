@@ -370,3 +370,12 @@ standard-cell area without taps and fill.
      - 0
      - router 0, deck clean beyond stock blocks
      - 3,819
+   * - Clock port one M6 track high, own decks of cross widths and short-edge gaps over the whole die, ``make signoff`` with --record from an empty build folder in two passes
+     - ``layout_rules_whole_die.rst``
+     - GDS, SIGNOFF PASS at both levels in both revisions, 29 of 29 steps passed in the second pass
+     - +18.4 (slice), +23.1 (top)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0, deck clean beyond stock blocks, own decks clean but for 12,037 M3 gaps at the grid's via pads (a stock block's class, counted and not judged)
+     - 3,819

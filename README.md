@@ -28,9 +28,19 @@ With fewer than four lanes, a first beat whose second beat a core reset would
 clear is dropped. The locked benches and vectors hold the new container order,
 and `tests/directed/run.sh` shows each mend (`runs/container_order_and_reset.rst`).
 
+Every sign-off run also measures two layout rule classes over the whole die
+with KLayout decks of our own (`signoff/decks/`), since the kit's deck runs
+there on a sample of windows and misses some faults altogether: the width of M4
+to M7 across the routing direction, which must not be an even multiple of the
+minimum width, and the gaps at the short edges of M2 and M3. The top's clock
+port was 64 nm high on M6 and broke the first. It is now one track high. A
+directed case with two lanes checks that a second beat's lanes beyond its
+containers are zero (`runs/layout_rules_whole_die.rst`).
+
 The slice, the top and the late change were built again from the mended RTL by
 `SIGNOFF_FLAGS=--record make signoff`, and all four configurations are signed
-off (`runs/container_order_and_reset.rst`, `runs/top_strap_short.rst`). The
+off (`runs/container_order_and_reset.rst`, `runs/top_strap_short.rst`,
+`runs/layout_rules_whole_die.rst`). The
 slice flow needed two changes on the way (global route keeps every buffer in
 setup repair and sizes once more on the final routes, and the ECO upsizes the
 drivers of nets over the slew limit). The top's repair stage needed one: a
@@ -69,6 +79,13 @@ addresses, is replaced by a pass in database order.
 
 Open items:
 
+- Signal wires on M3 lie 21 nm from the 34 nm edge of the supply grid's via
+  pads, where the kit's rule M1.S.2 (which holds for M3) asks for 25 nm: 1,456
+  gaps in the slice and 12,037 in the top (1,470 and 12,149 in the late
+  change). The flow's stock `gcd` block leaves
+  the same gap (8 of them), so our deck counts these in its log and does not
+  judge them. Taller pads or a keep-out around them in the router would remove
+  them.
 - The smallest output hold slack at FF is 11.1 ps (top sign-off, mode shift),
   against 41.1 ps at release 2.0, and the top's `clk_core` port registers are
   reached at 590.6 ps at SS against 511.5 ps. The cause was not traced. The
@@ -96,9 +113,9 @@ Release 1.2 is tagged `release-1.2`, release 1.1 `release-1.1` and release 1.0
 
 ## Targets and results
 
-Figures are from the sign-off runs and own checks of the working build of
-commit 9ee917d in `SIGNOFF_FLAGS=--record make signoff`
-(`runs/top_strap_short.rst`), unless the row names another run. The figures of
+Figures are from the sign-off runs and own checks of the build of commit
+6375f1a from an empty build folder by `SIGNOFF_FLAGS=--record make signoff`
+(`runs/layout_rules_whole_die.rst`), unless the row names another run. The figures of
 every sign-off run are in `runs/signoff.csv`, which these runs wrote.
 
 | Target | Specification | Base revision | Late change | Run |
@@ -117,11 +134,11 @@ every sign-off run are in `runs/signoff.csv`, which these runs wrote.
 | Macro channels | no overflow, no gcell between macros over 90% | overflow 0, worst 90.0%, none over | | `reports/grt_summary.txt` of the slice |
 | Slice clock | skew and insertion delay; SRAM clock pins at least 60 ps before the flops' mean at SS | 260.6 ps mean insertion at SS from the pin, 68.7 ps skew, 27.2 ps at the port registers; clock-pin slew 43.9 ps at TT; latest SRAM pin 70.3 ps ahead at the tree stage and 72.5 ps on the final layout | the same (frozen tree) | sign-off, `reports/final_sram_clocks.rpt` of the slice |
 | SLVT share | at most 25% of cells | 0% at both levels | 0% | `scripts/check_slvt.tcl` |
-| DRC and LVS | no marker beyond a stock block's | 0 and clean at both levels | 0 and clean | sign-off |
+| DRC and LVS | no marker beyond a stock block's | 0 and clean at both levels; own decks over the whole die find no even-multiple width on M4 to M7 and no judged gap at the short edges of M2 and M3, and count 1,456 (slice) and 12,037 (top) M3 gaps at the grid's via pads, a class that the stock `gcd` block has too | 0 and clean; 1,470 and 12,149 gaps at the via pads | sign-off, `signoff/decks/` |
 | Slew | 320 ps at most | worst 311.7 ps at SS (top) | the same | sign-off |
 | Power | goals of 28.0 mW a slice and 235.0 mW for the top on the workload | slice 14.6 mW, top 127.4 mW on the whole workload run (estimates, typical-only SRAM views); 42.8 and 352.3 mW at release 1.2 | slice 14.7 mW, top 127.5 mW | sign-off, `scripts/power_by_macro.py` |
 | Static IR drop | 1% slice, 2% top, 3% summed, with 3 mW per SRAM at full read rate | at the workload: slice 0.19% / 0.24% (VSS / VDD), top 1.53% / 1.58%, summed 1.72% / 1.82%; every SRAM clocked in every cycle: slice 0.24% / 0.27%, top 1.63% / 1.70%, summed 1.87% / 1.97% | the same | sign-off, `scripts/ir_full_rate.py`, `scripts/check_ir_sum.py` |
-| Run time | `make signoff` within 5 hours | 230 min from an empty folder at release 2.0, of which the top's build took 138 min | | `runs/release_2_0_clean_build.rst` |
+| Run time | `make signoff` within 5 hours | layout from an empty folder in 197 min (slice 48, top 149), sign-off runs and own checks in 108 min; 230 min in all at release 2.0 | | this build, `runs/release_2_0_clean_build.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
@@ -134,11 +151,13 @@ make ci
 
 This is what `.ci/run` calls. It compares the locked limits, runs both
 levels' benches, coverage and mutants in the sign-off command, runs the
-directed cases of the container order and the core reset's edges with two and
-four lanes (`tests/directed/run.sh`), builds the
+directed cases of the container order, the zeroed lanes of a two-lane second
+beat and the core reset's edges with two and four lanes
+(`tests/directed/run.sh`), builds the
 slice through placement with its gates on constraints, macros and supplies,
 checks the floorplan, and runs the early sign-off of both levels. It ends with
-a line that counts the passed and failed steps.
+a line that counts the passed and failed steps. CI streams no layout, so the
+own layout decks run only in `make signoff`.
 
 `make all` builds the slice to GDS and its views, `make -f flow/top.mk top`
 builds the top from the slice's views to GDS and its own views, and `make -f
