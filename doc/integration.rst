@@ -9,11 +9,11 @@ registers and reset behaviour are defined in the interface specification,
 section Top level ``srv6_encap``. These notes give what chip integration must
 provide and what it receives.
 
-Both revisions of the top are signed off. The figures below come from the
-whole sign-off runs of the working build of commit 9ee917d, one ``make
-signoff`` with ``--record`` (run record Top repair of a column net under a
-supply strap), or, where they say so, of an earlier build named with its run
-record.
+Both revisions of the top are signed off. The delivered layout is the build of
+commit 6375f1a from an empty build folder by ``make signoff`` with
+``--record`` (run record Layout rules over the whole die). The figures below
+come from that build's sign-off runs, or, where they say so, from an earlier
+build named with its run record.
 
 Outline and pins
 ----------------

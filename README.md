@@ -20,33 +20,32 @@ the expander and beat registers in the east region.
 
 ## Status
 
-The slice's RTL now mends three faults. REPLACE-C-SID containers after the first
-carry their C-SIDs from their low end (Compressed SRv6 Segment List Encoding,
-section 4.2.1). `req_ready` falls at the pin's first low sample of `rst_n`, so
-no request is accepted at the edge at which the slice's logic enters reset.
-With fewer than four lanes, a first beat whose second beat a core reset would
-clear is dropped. The locked benches and vectors hold the new container order,
-and `tests/directed/run.sh` shows each mend (`runs/container_order_and_reset.rst`).
+REPLACE-C-SID containers after the first carry their C-SIDs from their low end
+(Compressed SRv6 Segment List Encoding, section 4.2.1). `req_ready` falls at the
+pin's first low sample of `rst_n`, so no request is accepted at the edge at
+which the slice's logic enters reset. With fewer than four lanes, a first beat
+whose second beat a core reset would clear is dropped. The locked benches and
+vectors hold this container order, and `tests/directed/run.sh` checks each of
+these behaviours (`runs/container_order_and_reset.rst`).
 
 Every sign-off run also measures two layout rule classes over the whole die
 with KLayout decks of our own (`signoff/decks/`), since the kit's deck runs
 there on a sample of windows and misses some faults altogether: the width of M4
 to M7 across the routing direction, which must not be an even multiple of the
 minimum width, and the gaps at the short edges of M2 and M3. The top's clock
-port was 64 nm high on M6 and broke the first. It is now one track high. A
-directed case with two lanes checks that a second beat's lanes beyond its
-containers are zero (`runs/layout_rules_whole_die.rst`).
+port is one M6 track high, and the decks judge no fault at either level in
+either revision. A directed case with two lanes checks that a second beat's
+lanes beyond its containers are zero (`runs/layout_rules_whole_die.rst`).
 
-The slice, the top and the late change were built again from the mended RTL by
-`SIGNOFF_FLAGS=--record make signoff`, and all four configurations are signed
-off (`runs/container_order_and_reset.rst`, `runs/top_strap_short.rst`,
-`runs/layout_rules_whole_die.rst`). The
-slice flow needed two changes on the way (global route keeps every buffer in
-setup repair and sizes once more on the final routes, and the ECO upsizes the
-drivers of nets over the slew limit). The top's repair stage needed one: a
-column net's global route lay under the M7 VSS strap over the slices, and the
-router crossed the strap on M6 into slice 6's grid. The repair now moves such a
-guide one GCell off the strap, and fails on any short that the router leaves.
+The slice, the top and the late change are built by `SIGNOFF_FLAGS=--record
+make signoff`, and all four configurations are signed off
+(`runs/container_order_and_reset.rst`, `runs/top_strap_short.rst`,
+`runs/layout_rules_whole_die.rst`). The slice's global route keeps every buffer
+in setup repair and sizes once more on the final routes, and its ECO upsizes the
+drivers of nets over the slew limit. The top's repair stage routes again each
+net that the router shorted to a supply net, with any of its global route that
+lay under a supply strap of the same layer moved one GCell off the strap, and it
+fails on any short that the router leaves.
 
 | Level | Revision | Sign-off run of `make signoff` |
 |---|---|---|
@@ -58,8 +57,8 @@ guide one GCell off the strap, and fails on any short that the router leaves.
 Release 2.0, which gates the clock of each SRAM macro (a slice draws 14.6 mW on
 the workload against 42.8 mW at release 1.2 and the goal of 28.0 mW), was built
 from a fresh clone of commit 7e64937 and signed off in all four configurations
-(`runs/release_2_0_clean_build.rst`). It was not tagged, and its RTL has the
-faults above.
+(`runs/release_2_0_clean_build.rst`). It was not tagged, and its RTL has
+neither the container order nor the reset behaviour above.
 
 `signoff/pending` holds no rows: nothing is open in the sign-off command at
 either level. The project's own checks in `make signoff` all passed: flat
@@ -74,8 +73,8 @@ layout). The record `runs/encap_slice_sram_gating.rst` covers the faults that
 the first builds showed and their fixes. `make signoff` resumes a stopped run:
 each sign-off run and own check is skipped when it passed before on the same
 content of its inputs. The top's placement repeats from the same inputs, since
-`optimize_mirroring`, which ordered nets of equal length by their memory
-addresses, is replaced by a pass in database order.
+it mirrors cells in a pass in database order and not by `optimize_mirroring`,
+which orders nets of equal length by their memory addresses.
 
 Open items:
 
@@ -94,16 +93,16 @@ Open items:
 - The late change's slice meets setup at SS by 15 fs, on the path from `key[1]`
   to `probe_len`. Flat timing of the late change's top leaves 6.2 ps on the same
   path in slice 0.
-- The top's global route still lets setup repair remove buffers, which the
-  slice no longer does.
-- The late change's own layout rules still go by file dates, not content.
-- The slice's flow still calls `optimize_mirroring`. Its databases repeated
+- The top's global route lets setup repair remove buffers, which the slice's
+  does not.
+- The late change's own layout rules go by file dates, not content.
+- The slice's flow calls `optimize_mirroring`. Its databases repeated
   between the clean build and the working build of release 2.0, on one machine
   with one thread count, which is no proof.
 - The slices' Liberty views leave out the slice's own wire from `clk` to its
   first clock buffer, about 6.5 ps at SS, and read output hold optimistically
   at SS; flat timing of the top stays the check across the hierarchy.
-- The top's tree is still built on M5's wire estimate, which read its
+- The top's tree is built on M5's wire estimate, which read its
   registers 49.4 ps late at SS at release 1.2.
 - Two of the top trunk's channel nets took M2 below the clock's layer range in
   global route at release 1.2, for a reason not found.
@@ -138,7 +137,7 @@ every sign-off run are in `runs/signoff.csv`, which these runs wrote.
 | Slew | 320 ps at most | worst 311.7 ps at SS (top) | the same | sign-off |
 | Power | goals of 28.0 mW a slice and 235.0 mW for the top on the workload | slice 14.6 mW, top 127.4 mW on the whole workload run (estimates, typical-only SRAM views); 42.8 and 352.3 mW at release 1.2 | slice 14.7 mW, top 127.5 mW | sign-off, `scripts/power_by_macro.py` |
 | Static IR drop | 1% slice, 2% top, 3% summed, with 3 mW per SRAM at full read rate | at the workload: slice 0.19% / 0.24% (VSS / VDD), top 1.53% / 1.58%, summed 1.72% / 1.82%; every SRAM clocked in every cycle: slice 0.24% / 0.27%, top 1.63% / 1.70%, summed 1.87% / 1.97% | the same | sign-off, `scripts/ir_full_rate.py`, `scripts/check_ir_sum.py` |
-| Run time | `make signoff` within 5 hours | layout from an empty folder in 197 min (slice 48, top 149), sign-off runs and own checks in 108 min; 230 min in all at release 2.0 | | this build, `runs/release_2_0_clean_build.rst` |
+| Run time | `make signoff` within 5 hours | missed: 305 min, the sum of two passes (layout from an empty folder in 197 min, slice 48 and top 149, in the first; sign-off runs and own checks in 108 min in the second), no single pass timed; 230 min in one pass at release 2.0 | | this build, `runs/release_2_0_clean_build.rst` |
 
 The slice is about a quarter of its cell estimate. Its function is complete,
 with four expander lanes, and nothing was padded to reach the estimate.
